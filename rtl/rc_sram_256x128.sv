@@ -1,0 +1,30 @@
+// ============================================================================
+// rc_sram_256x128.sv : fakeram_256x128 with registered read data
+// ============================================================================
+
+module rc_sram_256x128 (
+  input  logic              clk,
+  input  logic              enable,
+  input  logic              write,
+  input  logic [7:0]        address,
+  input  logic [127:0]  write_data,
+  output logic [127:0]  read_data
+);
+
+  logic [127:0] macro_data;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // output register beside the macro
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
