@@ -8,30 +8,19 @@ Rhone-CORR interface specification
 The top's ports are listed below by interface. Budgets count from the mean
 clock arrival at the registers.
 
-=================  ======================================  =====  ==========  =========
-Interface          Ports                                   Edge   Clock       Budget
-=================  ======================================  =====  ==========  =========
-sample input       ``smp_in_valid``, ``smp_in_data[63:0]``  west   clk_core    270 ps in
-sample forward     ``smp_out_valid``, ``smp_out_data[63:0]`` east  clk_core    270 ps out
-measurement        ``meas_valid``, ``meas_data[127:0]``,   north  clk_core    340 ps
-                   ``meas_ready``
-command            ``cmd_valid``, ``cmd_data[63:0]``,      north  clk_core    340 ps
-                   ``cmd_ready``
-chip request       ``chip_req_valid``,                     south  clk_core    305 ps
-                   ``chip_req_channel[8:0]``,
-                   ``chip_req_half``, ``chip_req_ready``
-chip fill          ``chip_fill_valid``,                    south  clk_core    305 ps
-                   ``chip_fill_channel[8:0]``,
-                   ``chip_fill_half``,
-                   ``chip_fill_data[31:0]``,
-                   ``chip_fill_ready``
-register ring      ``ring_in_valid``, ``ring_in_data[31:0]``, south  clk_ring  5 ns
-                   ``ring_out_valid``, ``ring_out_data[31:0]``
-clocks, resets     ``clk_core``, ``clk_ring``,             south  none        async
-                   ``rst_core_n``, ``rst_ring_n``
-test               ``scan_en``, ``test_mode``,             south  both, 10 ns 5 ns
-                   ``scan_in[15:0]``, ``scan_out[15:0]``
-=================  ======================================  =====  ==========  =========
+==============  ==================================================================================================================  =====  ===========  =============
+Interface       Ports                                                                                                               Edge   Clock        Budget
+==============  ==================================================================================================================  =====  ===========  =============
+sample input    ``smp_in_valid``, ``smp_in_data[63:0]``                                                                             west   clk_core     270 ps in
+sample forward  ``smp_out_valid``, ``smp_out_data[63:0]``                                                                           east   clk_core     270 ps out
+measurement     ``meas_valid``, ``meas_data[127:0]``, ``meas_ready``                                                                north  clk_core     340 ps
+command         ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_ready``                                                                    north  clk_core     340 ps
+chip request    ``chip_req_valid``, ``chip_req_channel[8:0]``, ``chip_req_half``, ``chip_req_ready``                                south  clk_core     305 ps
+chip fill       ``chip_fill_valid``, ``chip_fill_channel[8:0]``, ``chip_fill_half``, ``chip_fill_data[31:0]``, ``chip_fill_ready``  south  clk_core     305 ps
+register ring   ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_data[31:0]``                              south  clk_ring     5 ns
+clocks, resets  ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``                                                          south  none         asynchronous
+test            ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``                                                   south  both, 10 ns  5 ns in shift
+==============  ==================================================================================================================  =====  ===========  =============
 
 1.1 Sample input and forward
 ----------------------------
@@ -40,7 +29,7 @@ A word is taken in every cycle in which ``smp_in_valid`` is 1. Sample ``j``
 of a word is ``[8j+7:8j]``, with I in its upper and Q in its lower nibble,
 and sample 0 is the earliest. Every word taken leaves on ``smp_out_*``
 exactly 5 cycles later, with ``smp_out_valid`` at 1. Words average no more
-than one in 161 cycles over a block (section 3.3 of the plan). While the core
+than one in 161 cycles over a block (section 3.1 of the plan). While the core
 is in reset, words are dropped and ``smp_out_valid`` is 0.
 
 1.2 Valid/ready links
@@ -163,7 +152,7 @@ Address [12:0]    Register                                    Mode  Content
 ================  ==========================================  ====  ==========================
 Address [12:0]    Register                                    Mode  Content
 ================  ==========================================  ====  ==========================
-0_0000_aaaa_aaah  shape table word half                       RW    address ``a``, half ``h``
+0_000a_aaaa_aaah  shape table word half                       RW    address ``a``, half ``h``
 0_1ccc_cccc_ccww  estimator state quarter                     RW    channel ``c``, bits
                                                                     ``[32w+31:32w]``
 1_0000_0000_0000  records processed                           RO    32 bits, wrapping
@@ -190,38 +179,36 @@ write-back is done, and in the engine while its record is in the combiner,
 smoother or estimator. A command or register write of part of a bank word
 is a read followed by a write. The table below gives each case.
 
-======================================================  =====================================
-Case                                                    Outcome
-======================================================  =====================================
-command or register write to a channel in use           held until the channel leaves use,
-                                                        then applied; it takes effect from
-                                                        the channel's next slot (cluster)
-                                                        or next record (engine). Later
-                                                        commands to that partition wait
-                                                        behind it.
-read-modify-write started, then that channel's          the swap-in waits until the write is
-swap-in                                                 done
-command or register access and a swap on one bank,      the swap goes first, the other waits
-other channels                                          for the next free cycle
-refill of a half that a tap still uses                  not requested: a half is requested
-                                                        only once the trailing tap has left it
-refill later than its use                               the lane uses the chips in the window
-                                                        and the record's underrun flag is set
-refill for a channel in use                             written at once; the lane keeps the
-                                                        window it read at swap-in
-dump buffer full at a dump                              the record is dropped and counted, and
-                                                        the lane's next record has bit 487 set
-accumulator overflow                                    saturation, and the tap's flag is set
-record of a channel whose earlier record is still in    held at the head of the dump queue
-the engine                                              until that record's write-back is done
-tap settings changed during an integration              the new offsets apply from the next
-                                                        integration start; each record is
-                                                        formed with one set, which it carries
-ring access while the core is in reset                  error status, not performed
-core reset during an ring access                        error status; the core side, once out
-                                                        of reset, waits for the request to be
-                                                        low before it takes another
-ring reset during a handshake                           the core side finishes or drops the
-                                                        access whole; its late acknowledge is
-                                                        ignored
-======================================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - command or register write to a channel in use
+     - held until the channel leaves use, then applied, so it takes effect from the channel's next slot (cluster) or next record (engine). Later commands to that partition wait behind it.
+   * - read-modify-write started, then that channel's swap-in
+     - the swap-in waits until the write is done
+   * - command or register access and a swap on one bank, other channels
+     - the swap goes first, and the other waits for the next free cycle
+   * - refill of a half that a tap still uses
+     - not requested, because a half is requested only once the trailing tap has left it
+   * - refill later than its use
+     - the lane uses the chips in the window, and the record's underrun flag is set
+   * - refill for a channel in use
+     - written at once, and the lane keeps the window it read at swap-in
+   * - dump buffer full at a dump
+     - the record is dropped and counted, and the lane's next record has bit 487 set
+   * - accumulator overflow
+     - the accumulator saturates, and the tap's flag is set
+   * - record of a channel whose earlier record is still in the engine
+     - held at the head of the dump queue until that record's last write-back is done
+   * - tap settings changed during an integration
+     - the new offsets apply from the next integration start, and each record is formed with one set, which it carries
+   * - ring access while the core is in reset
+     - error status, and the access is not performed
+   * - core reset during a ring access
+     - error status, and the core side, once out of reset, waits for the request to be low before it takes another
+   * - ring reset during a handshake
+     - the core side finishes or drops the access whole, and its late acknowledge is ignored
+

@@ -15,13 +15,13 @@ ASAP7 with a core clock of 1473.12 MHz (678.8 ps), which is 144 times the
 The design has one top level and two hardened partitions. The table below
 lists the levels. Cell counts are estimates until the first synthesis.
 
-=========  ==============  ==============================  ===========  ======
-Level      Module          Instances                       Cells (est)  SRAMs
-=========  ==============  ==============================  ===========  ======
-top        ``rhone_corr``  1                               25,000       0
+=========  ==============  ================================  ===========  ======
+Level      Module          Instances                         Cells (est)  SRAMs
+=========  ==============  ================================  ===========  ======
+top        ``rhone_corr``  1                                 25,000       0
 cluster    ``rc_cluster``  ``u_cluster0`` to ``u_cluster3``  58,000 each  9 each
-engine     ``rc_engine``   ``u_engine``                    40,000       7
-=========  ==============  ==============================  ===========  ======
+engine     ``rc_engine``   ``u_engine``                      40,000       7
+=========  ==============  ================================  ===========  ======
 
 The sizing parameter ``LANES`` (package ``rc_pkg``) sets the lanes of a
 cluster. It is 4, which gives 32 channels a lane and 512 channels in all.
@@ -55,7 +55,7 @@ Reset of the ring domain alone:
 
 * the ring node returns to idle and forwards nothing until the reset ends;
 * the core side finishes or drops an access that it has accepted, whole, and
-  the ring node ignores its acknowledge (section 7.4);
+  the ring node ignores its acknowledge (section 6.4);
 * correlation, commands and measurements go on undisturbed.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
@@ -145,30 +145,31 @@ Every memory is a single-port macro without write mask, behind a wrapper.
 The table below gives each memory and its word layout. Bit ranges are
 inclusive, and unlisted bits are written as 0.
 
-===============  ==================  =====  ====================================
-Memory           Macro               Count  Word layout
-===============  ==================  =====  ====================================
-sample buffer    fakeram7_256x32     1      4 samples, sample ``k`` at
-                                            ``[8k+7:8k]``; address
-                                            ``{half, word[6:0]}``
-accumulator      fakeram7_64x256     1 per  word 0 at address ``2*slot``,
-bank                                 lane   word 1 at ``2*slot+1``
-phase bank       fakeram7_128x64     1      ``[31:0]`` carrier phase,
-                                            ``[63:32]`` code phase fraction
-rate bank        fakeram7_128x64     1      ``[31:0]`` carrier frequency,
-                                            ``[63:32]`` code rate
-channel bank     fakeram7_128x64     1      see 4.3
-chip bank        fakeram7_128x64     1      ``[31:0]`` half A (window
-                                            positions 0 to 31), ``[63:32]``
-                                            half B (positions 32 to 63)
-===============  ==================  =====  ====================================
+================  ==================  =====  ====================================
+Memory            Macro               Count  Word layout
+================  ==================  =====  ====================================
+sample buffer     fakeram7_256x32     1      4 samples, sample ``k`` at
+                                             ``[8k+7:8k]``; address
+                                             ``{half, word[6:0]}``
+accumulator bank  fakeram7_64x256     1 per  word 0 at address ``2*slot``,
+                                      lane   word 1 at ``2*slot+1``
+phase bank        fakeram7_128x64     1      ``[31:0]`` carrier phase,
+                                             ``[63:32]`` code phase fraction
+rate bank         fakeram7_128x64     1      ``[31:0]`` carrier frequency,
+                                             ``[63:32]`` code rate
+channel bank      fakeram7_128x64     1      see 4.3
+chip bank         fakeram7_128x64     1      ``[31:0]`` half A (window
+                                             positions 0 to 31), ``[63:32]``
+                                             half B (positions 32 to 63)
+================  ==================  =====  ====================================
 
 Accumulator word 0 holds accumulators 0 to 11 (accumulator ``k`` at
 ``[20k+19:20k]``), the block count at ``[251:240]``, the chip-underrun flag
-at ``[252]`` and the overflow flags of taps 0 to 2 at ``[255:253]``.
+at ``[252]`` and the overflow flags of taps 0 to 2 at ``[255:253]`` (tap ``t`` at bit
+``253+t``).
 Accumulator word 1 holds accumulators 12 to 23 (accumulator ``k`` at
 ``[20(k-12)+19:20(k-12)]``), the overflow flags of taps 3 to 5 at
-``[242:240]`` and the integration length at ``[254:243]``.
+``[242:240]`` (tap ``t`` at bit ``237+t``) and the integration length at ``[254:243]``.
 
 4.3 Channel word
 ----------------
@@ -462,46 +463,46 @@ Every partition port is registered at the partition edge, and every link
 between top and partition is pipelined in the top's channels. Flow control
 uses credits or grants, never a combinational ready.
 
-==========  ===============================  ==========================================
-Link        Ports at the partition           Protocol
-==========  ===============================  ==========================================
-dump        cluster ``dmp_request``,         The cluster holds ``dmp_request`` at 1
-            ``dmp_grant``, ``dmp_valid``,    while it has a record that no grant has
-            ``dmp_data``                     claimed. A one-cycle ``dmp_grant`` makes it
-                                             send its oldest record as 5 consecutive
-                                             beats. Request and data leave through the
-                                             same number of registers, and the top grants
-                                             a cluster again only after that cluster's
-                                             fifth beat.
-dump        engine ``dmp_valid``,            The top merges records whole, round robin
-            ``dmp_data``, ``dmp_credit``     over the clusters, and grants only with an
-                                             engine credit. It starts with 4 credits, and
-                                             the engine returns one with each record that
-                                             leaves its queue.
-command     ``cmd_valid``, ``cmd_data``,     One beat a command. The top starts with 4
-            ``cmd_credit``, ``cmd_ready``    credits for each partition, and each
-                                             partition returns one as it takes a command
-                                             out of its queue. ``cmd_ready`` is 1 once the
-                                             partition's reset sweep is done.
-chip        cluster ``chip_req_valid``,      Requests ``{channel[6:0], half}``, with 4
-request     ``chip_req_data``,               credits that the top returns as its request
-            ``chip_req_credit``              queue frees. The top adds the cluster number.
-chip fill   cluster ``chip_fill_valid``,     Fills ``{channel[6:0], half, chips[31:0]}``
-            ``chip_fill_data``,              at ``[39:33]``, ``[32]`` and ``[31:0]``, with
-            ``chip_fill_credit``             4 credits that the cluster returns as its fill
-                                             queue frees.
-measurement engine ``meas_valid``,           Two consecutive beats a record, sent only
-            ``meas_data``, ``meas_credit``   with 2 credits. The engine starts with 8
-                                             credits, and the top returns one with each
-                                             beat that leaves at ``meas_*``.
-register    ``reg_in_valid``,                One 51-bit packet at a time travels the ring
-ring        ``reg_in_data``,                 top, ``u_cluster0``, ``u_cluster1``,
-            ``reg_out_valid``,               ``u_engine``, ``u_cluster2``, ``u_cluster3``
-            ``reg_out_data``                 and back to the top. A partition that owns
-                                             the address holds the packet until the
-                                             access is done, then passes it on with the
-                                             done bit set.
-==========  ===============================  ==========================================
+=============  ===============================  ==========================================
+Link           Ports at the partition           Protocol
+=============  ===============================  ==========================================
+dump           cluster ``dmp_request``,         The cluster holds ``dmp_request`` at 1
+               ``dmp_grant``, ``dmp_valid``,    while it has a record that no grant has
+               ``dmp_data``                     claimed. A one-cycle ``dmp_grant`` makes it
+                                                send its oldest record as 5 consecutive
+                                                beats. Request and data leave through the
+                                                same number of registers, and the top grants
+                                                a cluster again only after that cluster's
+                                                fifth beat.
+dump           engine ``dmp_valid``,            The top merges records whole, round robin
+               ``dmp_data``, ``dmp_credit``     over the clusters, and grants only with an
+                                                engine credit. It starts with 4 credits, and
+                                                the engine returns one with each record that
+                                                leaves its queue.
+command        ``cmd_valid``, ``cmd_data``,     One beat a command. The top starts with 4
+               ``cmd_credit``, ``cmd_ready``    credits for each partition, and each
+                                                partition returns one as it takes a command
+                                                out of its queue. ``cmd_ready`` is 1 once the
+                                                partition's reset sweep is done.
+chip request   cluster ``chip_req_valid``,      Requests ``{channel[6:0], half}``, with 4
+               ``chip_req_data``,               credits that the top returns as its request
+               ``chip_req_credit``              queue frees. The top adds the cluster number.
+chip fill      cluster ``chip_fill_valid``,     Fills ``{channel[6:0], half, chips[31:0]}``
+               ``chip_fill_data``,              at ``[39:33]``, ``[32]`` and ``[31:0]``, with
+               ``chip_fill_credit``             4 credits that the cluster returns as its fill
+                                                queue frees.
+measurement    engine ``meas_valid``,           Two consecutive beats a record, sent only
+               ``meas_data``, ``meas_credit``   with 2 credits. The engine starts with 8
+                                                credits, and the top returns one with each
+                                                beat that leaves at ``meas_*``.
+register ring  ``reg_in_valid``,                One 51-bit packet at a time travels the ring
+               ``reg_in_data``,                 top, ``u_cluster0``, ``u_cluster1``,
+               ``reg_out_valid``,               ``u_engine``, ``u_cluster2``, ``u_cluster3``
+               ``reg_out_data``                 and back to the top. A partition that owns
+                                                the address holds the packet until the
+                                                access is done, then passes it on with the
+                                                done bit set.
+=============  ===============================  ==========================================
 
 The internal register packet holds the write data or read data at
 ``[31:0]``, the address at ``[47:32]``, the write flag at ``[48]``, the done
@@ -530,3 +531,542 @@ After its own reset the core side takes a request only once it has seen the
 request low. The ring node ends an outstanding access with error status when
 its synchronized core-reset flag rises, and answers every access with error
 status while that flag is set.
+
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+Each partition is sized for 60% utilization, counting macros and cells
+together, at a height of 209.79 um (777 rows of 0.27 um). Macro sizes come
+from the platform abstracts, and cell areas are estimates. The table below
+gives the derivation.
+
+=========  ==========================  ==========  ==========  ===========  =========
+Partition  Macros                      Macro area  Cell area   Area at 60%  Width
+=========  ==========================  ==========  ==========  ===========  =========
+cluster    1 x ``fakeram7_256x32``,    8,020 um2   8,100 um2   26,870 um2   128.03 um
+           4 x ``fakeram7_64x256``,
+           4 x ``fakeram7_128x64``
+engine     6 x ``fakeram_256x128``,    9,129 um2   5,600 um2   24,550 um2   121.50 um
+           1 x ``fakeram_256x64``
+=========  ==========================  ==========  ==========  ===========  =========
+
+The macro sizes used are 8.36 x 42.0 um (``fakeram7_256x32``), 33.25 x 46.8 um
+(``fakeram7_64x256``), 16.72 x 21.6 um (``fakeram7_128x64``), 16.72 x 84.0 um
+(``fakeram_256x128``) and 16.72 x 42.0 um (``fakeram_256x64``).
+
+Divided by the height, the areas give 128.07 um for the cluster, which is set
+to 2,371 sites of 0.054 um (128.03 um), and 117.0 um for the engine. The
+engine is set 4.5 um wider, at 2,250 sites (121.50 um). Its three macro
+columns and the shape table take 66.9 um of its width at the foot, and each
+pin edge needs a 5.4 um pin channel (section 7.4), so at 117 um only about
+8 um of clear rows would remain between the shape table and the east column.
+For this reason the engine may be up to about 10 um wider than its area
+figure.
+
+The outline is fixed again from the placed cell area at RTL freeze, by the
+same rule.
+
+7.2 Die and partitions
+----------------------
+
+The five partitions stand in one row along the long axis. ``u_cluster2`` and
+``u_cluster3`` are mirrored about the vertical axis. The dump and command
+pins of all four clusters then face the engine. A channel of 44 rows
+(11.88 um) runs along the south and north sides of the row. Note that 12 um
+is not a whole number of rows, and 45 rows (12.15 um) would break the 12 um
+limit. The gaps between partitions are 11.99 um (222 sites) and the margins
+at the west and east ends are 10.21 um. The die is 702.00 x 233.55 um, or 3.0
+to 1.
+
+The table below gives the placement of the partitions in the first
+revision. The second revision keeps the same origins.
+
+==============  ===========  =========  ========  ===================
+Instance        Orientation  x (um)     y (um)    Size (um)
+==============  ===========  =========  ========  ===================
+``u_cluster0``  R0           10.21      11.88     128.03 x 209.79
+``u_cluster1``  R0           150.23     11.88     128.03 x 209.79
+``u_engine``    R0           290.25     11.88     121.50 x 209.79
+``u_cluster2``  MY           423.74     11.88     128.03 x 209.79
+``u_cluster3``  MY           563.76     11.88     128.03 x 209.79
+==============  ===========  =========  ========  ===================
+
+7.3 Layers and channels
+-----------------------
+
+The partitions route signals on M2 to M6 and carry supply straps up to M6.
+The top routes signals on M2 to M7 and carries its supply mesh on M7 to M9.
+Over a partition only M7 is free to the top, and M7 is vertical. East-west
+signals of the top therefore run in the north or the south channel.
+
+A channel of 11.88 um holds 247 M4 tracks and 185 M6 tracks. The M6 supply
+straps in the channel take about 15% of M6, which leaves about 400 tracks. M2
+and M3 serve the cells in the channel and short connections. To leave the
+router room, at most 280 signals (70% of those tracks) may cross any cut of a
+channel. The busiest cuts are the two beside the engine. The table below
+counts the signals across the cut between ``u_cluster1`` and ``u_engine``. The
+cut on the east side of the engine is its mirror image.
+
+=================  =========================================  =====  ========
+Signals            Makeup                                     North  South
+=================  =========================================  =====  ========
+dump bus           128 data, valid, 2 requests, 2 grants      133
+command bus        64 data, 2 valids, 2 credits, 2 readies    70
+sample trunk       64 data, valid, block start                       66
+register ring      two links of 52                                   104
+chip requests      two links of 10                                   20
+chip fill bus      40 data, 2 valids, 2 credits                      44
+test and clock     scan, scan enable, clock and reset                about 30
+total                                                         203    264
+=================  =========================================  =====  ========
+
+These counts hold only with the following arrangement in the top:
+
+* The dump streams of the two clusters on each side of the engine join into
+  one 128-bit bus in the gap between them. The merge admits one record at a
+  time, and only the granted cluster drives the bus.
+* Fills travel on one 40-bit bus with a valid and a credit for each cluster.
+* Commands travel on one 64-bit bus with a valid for each partition.
+* The branch of the sample path to ``u_cluster0`` and ``u_cluster1`` leaves
+  the trunk at stage 1 and takes its remaining registers west of the cut.
+  Only the trunk then crosses it.
+
+With a separate bus for each cluster, the same cut would carry 332 signals in
+the north channel and about 370 in the south channel.
+
+7.4 Macro placement
+-------------------
+
+Only R0, R180, MX and MY are allowed for a macro. All gates of the FinFET
+process run one way, and a macro turned a quarter turn would put its gates
+across them. The fakeram macros have their pins on the west edge on M4 when
+placed in R0, and the orientation decides which way the pins face.
+
+Each macro has a halo of 2.16 um (8 rows) on all sides. Beside its pin edge
+a pin channel 5.4 um wide is held at 40% placement density for escape routes
+and hold buffers. The hold buffers are needed because the macro views give a
+hold time of 50 ps at all corners. At the fast corner the macro inputs (1,390
+pins in a cluster, 902 in the engine) need added delay.
+
+The table below gives the placement of the macros.
+
+=========  ==============================  ======================================  ===========
+Partition  Macros                          Place                                   Orientation
+=========  ==============================  ======================================  ===========
+cluster    4 x ``fakeram7_64x256``         two columns of two (93.6 um), at the    west MY,
+           (accumulator banks)             west and east edges, each bank beside   east R0
+                                           its lane
+cluster    ``fakeram7_256x32`` (sample     a band near the south edge, where       R0
+           buffer), 4 x                    samples and refills enter, the sample
+           ``fakeram7_128x64`` (state      buffer in the middle with two state
+           banks)                          banks on each side
+engine     4 x ``fakeram_256x128`` (tap    west and middle columns of two (168     west MY,
+           history)                        um) on the south edge, one pair in      middle R0
+                                           each, pins facing the west bay
+engine     2 x ``fakeram_256x128``         east column of two on the south edge,   R0
+           (estimator state)               pins facing the east bay
+engine     ``fakeram_256x64`` (shape       upright beside the foot of the middle   MY
+           table)                          column on its east side, back to back
+                                           with it, pins facing the east bay
+=========  ==============================  ======================================  ===========
+
+The combiner and smoother are placed in the west bay, beside the tap history.
+The estimator, correction and discriminator are placed in the east bay,
+between the shape table and the estimator state.
+
+A column of two ``fakeram_256x128`` with its halos is 172.3 um tall and a
+column of two banks 97.9 um, both below the 195.75 um of the second revision.
+The shape table below the middle column would make it 168 + 42 = 210 um tall,
+over the height of both revisions. The macros are placed below 193.6 um
+(195.75 um less the halo) in the first revision as well, and the second
+revision moves none of them.
+
+7.5 Pins
+--------
+
+The table below gives the pin sides of the three levels. Buses are placed in
+bit order along their edge, bit 0 first, west to east or south to north.
+
+=========  =====  =====  ========================================================
+Level      Edge   Layer  Ports
+=========  =====  =====  ========================================================
+top        west   M4     ``smp_in_*``, between 20 and 170 um from the south edge
+top        east   M4     ``smp_out_*``, between 20 and 170 um from the south edge
+top        north  M5     ``cmd_*`` and ``meas_*``, above the engine
+top        south  M5     ``scan_*`` and ``test_mode``, ``ring_*``, the clocks and
+                         resets near the middle of the edge, ``chip_*``
+cluster    south  M5     ``scan_*`` and ``test_mode``, ``smp_*``, ``clk_core``,
+                         ``rst_n``, ``cluster_id``, ``chip_*``, ``reg_in_*`` and
+                         ``reg_out_*``
+cluster    north  M5     ``dmp_*`` and ``cmd_*``, in the half toward the engine
+engine     south  M5     ``clk_core``, ``rst_n``, ``smp_block_start``,
+                         ``reg_in_*``, ``reg_out_*``, ``scan_*`` and
+                         ``test_mode``
+engine     north  M5     ``dmp_*``, ``meas_*`` and ``cmd_*``
+=========  =====  =====  ========================================================
+
+No partition has pins on its west or east edge. The cluster pins are placed
+once, in the frame of the cluster, and appear mirrored in ``u_cluster2`` and
+``u_cluster3``.
+
+7.6 Second revision
+-------------------
+
+The tracking-processor subsystem to the north takes 6% of the die height
+(14.01 um) along the north edge. The second revision gives up the
+northernmost 52 rows (14.04 um). The die becomes 702.00 x 219.51 um and each
+partition 195.75 um tall, with its width, origin and south edge unchanged.
+The north channel moves down with the partitions' north edges and stays
+11.88 um wide.
+
+The top's west, east and south pins keep their exact coordinates. The north
+pins keep their order and their x, and move down 14.04 um with the edge. The
+west and east pins lie below 170 um and stay on the shorter edge. Each
+partition keeps the coordinates of its south pins, and its north pins move
+down with its north edge.
+
+The table below gives the utilization of both revisions at the estimates.
+
+=========  ================  ================  =======
+Partition  First revision    Second revision   Limit
+=========  ================  ================  =======
+cluster    60.0%             64.3%             66%
+engine     57.8%             61.9%             66%
+=========  ================  ================  =======
+
+The second revision scales utilization by 209.79 / 195.75. A partition may
+therefore stand at no more than 61.6% in the routed first revision, counting
+the clock tree and the hold buffers added after placement, for the second to
+stay within 66%.
+
+8. Clock tree specification
+===========================
+
+This section is frozen for the second revision, whose layouts rebuild the
+trees to the same targets. The figures in it are targets, since no tree has
+been built yet.
+
+8.1 Trees
+---------
+
+Each partition has a ``clk_core`` tree rooted at the ``clk_core`` pin on its
+south edge. The ``clk_core`` tree of the top runs from the pin in the middle
+of the south edge to the five partition clock pins and to the registers of
+the top. ``clk_ring`` has a small separate tree for the ring node. The
+table below gives the targets.
+
+==================  =============================  ======================  ==============
+Tree                Insertion delay (target)       Skew (target)           Clock pin slew
+==================  =============================  ======================  ==============
+cluster             250 to 300 ps                  30 ps about the mean    50 ps at TT
+engine              250 to 300 ps                  30 ps about the mean    50 ps at TT
+top, to partitions  equal at the five pins,        10 ps between the pins  50 ps at TT
+                    within 10 ps
+top registers       delay to the partition pins    30 ps against the       50 ps at TT
+                    plus the partition's           partition edge
+                    insertion delay                registers
+ring                not balanced to ``clk_core``   30 ps                   50 ps at TT
+==================  =============================  ======================  ==============
+
+The insertion target follows from a block of about 52,000 cells in this kit,
+which had about 300 ps of insertion delay with an LVT tree. A cluster has
+about 58,000 cells in 26,860 um2 and the engine about 40,000 in 25,490 um2.
+The skew at the registers of port paths is held to 30 ps about the mean. The
+sign-off limit in ASAP7 is given as 5% of the period (33.9 ps) or 30 ps, and
+30 ps meets it either way. The slew limit at sign-off is 60 ps at the typical
+corner.
+
+8.2 Cells, layers and rules
+---------------------------
+
+The tree buffers are LVT cells: ``BUFx12_ASAP7_75t_L`` at the root and along
+the trunk, and ``BUFx6f_ASAP7_75t_L`` and ``BUFx4_ASAP7_75t_L`` at the
+leaves. The clock gates are the RVT cell behind ``rc_clock_gate``. In a partition the trunk runs on M5
+and M6 and the leaves on M3 and M4. The top's trunk runs on M6 along the
+south channel to the partition pins, and climbs to the north channel in the
+gaps on M5 and M7. Trunk wires have double width and double spacing, and
+leaf wires use the default rule.
+
+8.3 Sinks
+---------
+
+SRAM clock pins are ordinary sinks of the register tree, balanced with the
+registers around them and given no offset. The register beside each macro
+captures the read data 240 ps after the clock edge at the macro (section
+10.2), which leaves ample time without useful skew.
+
+The lane clock gates stand below the partition trunk, and their clock
+arrives about 100 to 150 ps before that of the lane registers. An enable path
+into a gate has that much less time, and the enable of each gate must come
+from a register placed next to it.
+
+8.4 Balancing the top against the partitions
+--------------------------------------------
+
+A path across a partition edge runs from a register in a channel of the top
+to a register at the partition edge, or back. The port and channel registers
+of the top are therefore given a latency equal to the delay to the partition
+pins plus the insertion delay of the partition, which its timing model
+carries. On such a path the two clock branches share only the top's trunk,
+so 5% on-chip variation costs about 28 ps on their 550 ps of unshared clock
+path. Section 10 counts this.
+
+8.5 Shift mode
+--------------
+
+In ``shift`` both clocks run at 10 ns. The ring tree is about 300 ps shorter
+than the clock path to the core registers of the top, and a shift path from a
+ring register into a core register would need about 300 ps of hold delay.
+The ring registers therefore close their chain, after all core registers on
+it. Shift then crosses from ``clk_core`` to ``clk_ring`` only, which is safe
+for hold.
+
+9. Power
+========
+
+9.1 Grids
+---------
+
+The table below gives the supply grid of each level.
+
+=========  =====  =========  =========  =================================
+Level      Layer  Width      Pitch      Role
+=========  =====  =========  =========  =================================
+partition  M1     0.018 um   0.54 um    cell rails, on each row
+partition  M2     0.018 um   0.54 um    over the M1 rails
+partition  M5     0.120 um   5.4 um     vertical straps, joined to the
+                                        macros' M4 supply pins
+partition  M6     0.288 um   5.4 um     horizontal straps, the partition's
+                                        supply pins
+top        M1-M6  as above   as above   in the channels, gaps and margins
+top        M7     0.544 um   10.8 um    vertical, joins each partition's
+                                        M6 straps
+top        M8     1.6 um     50 um      horizontal mesh
+top        M9     1.6 um     50 um      vertical mesh, under the bumps
+=========  =====  =========  =========  =================================
+
+The pitch is that of each rail, and VDD and VSS straps alternate. The mesh is
+fed from bumps on a 50 um array that land on M9. The chip supplies the bump
+positions, and the static analysis places its sources there.
+
+9.2 IR drop
+-----------
+
+A cell in a partition sees the drop of the top at the M6 pins of the
+partition plus the drop inside it. The 2% limit per rail is therefore shared
+between the levels. The table below gives the shares, at 0.63 V.
+
+=========  =====  =========
+Level      Share  Drop
+=========  =====  =========
+partition  0.5%   3.15 mV
+top        1.5%   9.45 mV
+total      2.0%   12.6 mV
+=========  =====  =========
+
+Each partition is analysed with its supply at its M6 pins.
+
+9.3 Power
+---------
+
+Each SRAM macro is taken at 1.0 mW, an estimate from the abstracts. The 43
+macros give 43 mW: 9 mW in each cluster and 7 mW in the engine. The power of
+the cells comes from the activity of the workload run (section 11.1) and has
+not been measured yet.
+
+10. Timing budget
+=================
+
+10.1 Stage
+----------
+
+All setup budgets hold at the slow corner (SS, 0.63 V, 100 C) with 5%
+on-chip variation. The table below gives the budget of one register stage.
+Register figures are those of an LVT flip-flop at typical slews and loads.
+
+=====================================  =================  ===============
+Item                                   Inside partition   Across an edge
+=====================================  =================  ===============
+period                                 678.8 ps           678.8 ps
+setup uncertainty                      20 ps              20 ps
+clock variation on unshared branches   about 10 ps        about 28 ps
+skew between the two registers         in the tree        up to 30 ps
+clock to output and setup              about 105 ps       about 105 ps
+logic and wire, before the 5% derate   about 520 ps       about 470 ps
+=====================================  =================  ===============
+
+Synthesis aims at a positive estimate with about 60 ps to spare, which
+placement, scan and the clock tree then use up.
+
+10.2 SRAM
+---------
+
+A fakeram read takes 218 ps in its typical-only view, plus the 10% derate
+that such a view gets, or 240 ps. Each macro's read data is therefore
+registered beside the macro, and read data appear 2 cycles after the request.
+The setup time of 50 ps (55 ps derated) is counted on each path into a
+macro, and the hold time of 50 ps applies at all corners (section 7.4).
+
+10.3 Arithmetic
+---------------
+
+Multipliers are pipelined to two or three stages. In synthesis at the slow
+corner, a 20 x 16 bit product with its subtraction and saturation met the
+clock with 2 ps to spare in one stage, and the 16 x 6 bit interpolation of
+the shape table with 13 ps to spare. Both fall short of the 60 ps target,
+and each takes two stages.
+
+10.4 Partition ports
+--------------------
+
+Partition ports are registered on both sides of each edge, so the flat path
+across an edge runs from one register to one register through the channel.
+Of the 658.8 ps left after setup uncertainty, the partition keeps 208.8 ps for
+its edge register's clock to output and its edge buffer, or for the edge
+buffer and the register's setup. The top keeps 450 ps for its link register
+and the channel wire. The minimum delay outside a partition port is 0 ps, and
+hold across an edge is closed in the flat timing.
+
+10.5 Top ports
+--------------
+
+The budgets at the top's ports count from the mean clock arrival at the
+registers. The table below gives what each budget leaves inside the block,
+after the setup uncertainty, for the path between the pin and its port
+register.
+
+================  ==========  ==========  ========  ===============================
+Interface         Clock       Budget      Inside    Port register
+================  ==========  ==========  ========  ===============================
+sample input      678.8 ps    270 ps      388.8 ps  west margin, beside the pins
+sample forward    678.8 ps    270 ps      388.8 ps  east margin, beside the pins
+north links       678.8 ps    340 ps      318.8 ps  north channel, under the pins
+chip links        678.8 ps    305 ps      353.8 ps  south channel, over the pins
+register ring     10 ns       5 ns        4.98 ns   south channel
+scan (shift)      10 ns       5 ns        4.98 ns   first or last register of the
+                                                    chain
+================  ==========  ==========  ========  ===============================
+
+10.6 Fixed latencies
+--------------------
+
+The sample path has five registers, which gives a forward latency of 5
+cycles against the limit of 6. The table below gives them.
+
+=====  ========================  ========================================
+Depth  Register                  Place
+=====  ========================  ========================================
+1      west port register        west margin, beside the pins
+2      stage 1                   south channel, about 175 um east
+3      stage 2                   south channel, about 350 um east
+4      stage 3                   south channel, about 525 um east, which
+                                 also feeds ``u_cluster2`` and
+                                 ``u_cluster3``
+5      east port register        east margin, beside the pins
+=====  ========================  ========================================
+
+The west branch leaves stage 1 and reaches ``u_cluster0`` and ``u_cluster1``
+through two registers. Each cluster then gets a word from a register of
+depth 4, 3 cycles after the west port register.
+
+One estimator iteration of a channel must take at most 12 cycles, since the
+next iteration of the same channel starts in the following cycle. The table
+below gives the cycles of each step.
+
+=======================================================  ======
+Step                                                     Cycles
+=======================================================  ======
+read of the estimator state (``a``, ``tau``)             2
+read of the shape table at ``{signal type, step}``       2
+interpolation ``R(tau)``                                 2
+first complex product, subtraction and saturation (D)    2
+second complex product, subtraction and saturation (a)   2
+write-back of ``a``                                      1
+total                                                    11
+=======================================================  ======
+
+10.7 Throughput
+---------------
+
+At one record per lane and slot, the engine must take 16 records in 320
+cycles, or one in 20 cycles. At 4 iterations a record spends 44 cycles in
+the estimator, so at least 3 records must be in the estimator at once. The
+estimator holds up to 4, and their iterations interleave on the state and
+shape-table macros. The merged dump link then carries 80 beats in 320
+cycles.
+
+10.8 Threshold voltages
+-----------------------
+
+SLVT cells stay at or below 35% of the cells in each level, and LVT is
+unrestricted. The clock trees use no SLVT cells.
+
+11. Verification
+================
+
+11.1 Testbench
+--------------
+
+The self-checking testbench runs at the top against the reference model, and
+the partitions are tested where they stand. It runs in Verilator and in the
+four-state simulator. The workload run enables all 512 channels with an
+integration of one block and feeds one word in 192 cycles. The table below
+gives the figures that it prints.
+
+====================================  =====================================  =========
+Figure                                Definition                             Limit
+====================================  =====================================  =========
+``channel_samples_per_kcycle``        correlated channel samples, counted    21,333 or
+                                      from the measurement records, per      more
+                                      1,000 cycles over whole blocks
+``forward_latency_cycles``            cycles from a word at the west pins    6 or less
+                                      to the same word at the east pins
+====================================  =====================================  =========
+
+The first limit is 512 channels x 512 samples per block of 12,288 cycles. The
+other runs are those named in the design review table.
+
+11.2 Project checks
+-------------------
+
+Short scripts of the project cover what the sign-off command does not. The
+table below lists them.
+
+==========================  ====================================================
+Check                       Passes when
+==========================  ====================================================
+scan shift                  a pattern shifts through each chain (16 at the top,
+                            8 in each partition) in ``shift`` on the netlist
+four-state reset            no valid, ready, credit, request or grant at any
+                            port is unknown once the reset sweep is done
+flat timing                 setup and hold are met across the whole hierarchy
+                            in both modes, at the slow and fast corners, on
+                            the routed netlists and parasitics of all levels
+utilization                 each partition is at most 61.6% in the first
+                            revision and 66% in the second
+channel widths              each channel, gap and margin of the top is at most
+                            12 um wide
+SLVT share                  at most 35% of the cells of each level are SLVT
+pin sides, kept pins        each pin is on its side (section 7.5), and the
+                            second revision's west, east and south pins match
+                            the first revision's coordinates and its north pins
+                            their order
+estimator loop              each iteration takes at most 12 cycles from its
+                            state read to its write-back in the workload run
+==========================  ====================================================
+
+A CI script also holds each placed level to the floorplan: macro orientation
+(R0, R180, MX or MY), macro column heights in both revisions, keep-outs, pin
+sides, scan chains and routing layers.
+
+11.3 Status
+-----------
+
+None of these checks has run yet. The testbench, the reference model and the
+check scripts are being written, and no level has been routed. The only
+figures measured for sections 7 to 10 are the two synthesis results of
+section 10.3. The other figures there are derived or are targets.
