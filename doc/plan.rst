@@ -81,7 +81,8 @@ state of the channel of slot ``s-1`` and reads the state of the channel of
 slot ``s``. A final 64-cycle window after slot 31 writes back the channel of
 slot 31. A block therefore takes 32 x 320 + 64 = 10,304 cycles, which leaves
 1,984 cycles (16.1%) for rate offset between the front end and the core
-clock.
+clock. A swap-in that waits for a read-modify-write of its channel lengthens
+its slot by the wait, at most a few cycles.
 
 The lanes start the slots of a block once all 64 of its words are in the
 sample buffer and the previous block's slots have ended. Their clocks are
