@@ -1,0 +1,12 @@
+# =============================================================================
+# global_place.tcl : first global placement
+# =============================================================================
+
+source flow/common.tcl
+open_stage $out/4_scan.odb
+
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -density $place_density
+
+close_stage 5_global

@@ -1,0 +1,251 @@
+# =============================================================================
+# scan_stitch.tcl : scan chains by location and the scan_en tree
+# =============================================================================
+
+source flow/common.tcl
+open_stage $out/5_global.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The port behind a clock pin, through any clock gates.
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm CLK] eq "NULL"} {
+            return ""
+        }
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return ""
+}
+
+# Groups of at most $limit items {x y object}, split across the longer side.
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set count [llength $sorted]
+    set parts [expr {($count + $limit - 1) / $limit}]
+    set cut [expr {($parts / 2) * $count / $parts}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                   [split_groups [lrange $sorted $cut end] $limit]]
+}
+
+# Lockup latch where a chain changes clock: it holds the last flop's data
+# through the high phase of that flop's clock, so the flop that follows on
+# the other clock cannot take the next bit early.
+proc lockup {net flop} {
+    global lockups
+    set block [ord::get_db_block]
+    set name  "scan_lockup_[llength $lockups]"
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    set box [$flop getBBox]
+    $latch setLocation [$box xMin] [$box yMin]
+    $latch setPlacementStatus PLACED
+    set out_net [new_net "${name}_q"]
+    [$latch findITerm Q] connect $out_net
+    lappend lockups $name
+    return $out_net
+}
+
+proc new_net {name} {
+    return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [new_net "scan_[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# -----------------------------------------------------------------------------
+# Chains
+# -----------------------------------------------------------------------------
+# Flops are cut into vertical stripes of equal count, one a chain, and each
+# stripe is walked from south to north. Flops of a second clock (the ring
+# clock at the top) close the top's part of the last chain, behind a lockup
+# latch at each change of clock. They must not open it: the scan_in port is
+# timed on the core clock, and a port path into the ring clock would fall
+# under the crossing bound instead of the port's false path.
+set flops {}
+set other_clock {}
+set clock_count {}
+set roots {}
+set lockups {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set root [clock_root $inst]
+        dict set roots $inst $root
+        dict incr clock_count $root
+        lappend flops [concat [centre $inst] [list $inst $root]]
+    }
+}
+set main_clock ""
+dict for {root count} $clock_count {
+    if {$main_clock eq "" || $count > [dict get $clock_count $main_clock]} {
+        set main_clock $root
+    }
+}
+set core_flops {}
+foreach flop $flops {
+    if {[lindex $flop 3] eq $main_clock} {
+        lappend core_flops $flop
+    } else {
+        lappend other_clock $flop
+    }
+}
+
+set core_flops [lsort -integer -index 0 $core_flops]
+set total [llength $core_flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $total / $scan_chains}]
+    set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
+    set stripe [lsort -integer -index 1 [lrange $core_flops $first $last]]
+    if {$chain == $scan_chains - 1} {
+        set stripe [concat $stripe [lsort -integer -index 1 $other_clock]]
+    }
+    lappend chains [lmap flop $stripe {lindex $flop 2}]
+}
+
+# Each segment goes in right behind its scan_in port. What the port drove
+# before (a partition's chain, at the top) moves behind the segment; where it
+# drove nothing, the segment ends on scan_out.
+set report [open $out/reports/scan_chains.rpt w]
+set order  [open $out/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    set head_port [$block findBTerm "scan_in\[$chain\]"]
+    set tail_port [$block findBTerm "scan_out\[$chain\]"]
+    set head [$head_port getNet]
+    set loads [$head getITerms]
+
+    set net $head
+    set previous $main_clock
+    foreach inst $members {
+        set root [dict get $roots $inst]
+        if {$root ne $previous && [info exists previous_inst]} {
+            set net [lockup $net $previous_inst]
+        }
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+        puts $order "$chain [$inst getName]"
+        set previous $root
+        set previous_inst $inst
+    }
+    if {$previous ne $main_clock} {
+        set net [lockup $net $previous_inst]
+    }
+
+    if {[llength $loads]} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set ending "moved [llength $loads] loads"
+    } else {
+        set old [$tail_port getNet]
+        $tail_port disconnect
+        $tail_port connect $net
+        foreach iterm [$old getITerms] {
+            set tie [$iterm getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+            }
+        }
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        }
+        set ending "ends on scan_out\[$chain\]"
+    }
+    # Every SDFH stores the complement of SI, so a segment of odd length
+    # shifts out the complement of what went in.
+    set length [llength $members]
+    puts $report [format "chain %2d  flops %6d  inverts %-3s  %s" \
+        $chain $length [expr {$length % 2 ? "yes" : "no"}] $ending]
+}
+close $order
+
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+# Leaves of at most 24 enables, then buffers of at most 8 buffers each, up to
+# the port. Buffers start at the centre of what they drive and are legalized
+# in detailed placement.
+set buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set items {}
+foreach flop $flops {
+    set inst [lindex $flop 2]
+    lappend items [list [lindex $flop 0] [lindex $flop 1] [$inst findITerm SE]]
+}
+set root [[$block findBTerm scan_en] getNet]
+set limit 24
+set level_index 0
+set buffers 0
+while {[llength $items] > 8} {
+    set next {}
+    set index 0
+    foreach group [split_groups $items $limit] {
+        set name "scan_en_buffer_${level_index}_$index"
+        set net [new_net "scan_en_net_${level_index}_$index"]
+        set inst [odb::dbInst_create $block $buffer $name]
+        [$inst findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            [lindex $item 2] connect $net
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend next [list $x $y [$inst findITerm A]]
+        incr index
+        incr buffers
+    }
+    set items $next
+    set limit 8
+    incr level_index
+}
+foreach item $items {
+    [lindex $item 2] connect $root
+}
+puts $report "lockup latches: [llength $lockups]"
+puts $report "scan_en tree: $buffers buffers in $level_index levels, [llength $flops] enables"
+close $report
+
+global_connect
+close_stage 6_stitched
