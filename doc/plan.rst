@@ -915,11 +915,11 @@ macro, and the hold time of 50 ps applies at all corners (section 7.4).
 10.3 Arithmetic
 ---------------
 
-Multipliers are pipelined to two or three stages. In synthesis at the slow
-corner, a 20 x 16 bit product with its subtraction and saturation met the
-clock with 2 ps to spare in one stage, and the 16 x 6 bit interpolation of
-the shape table with 13 ps to spare. Both fall short of the 60 ps target,
-and each takes two stages.
+Every multiplier has registered operands and three stages: products of
+narrow slices of one operand, their sum, and the user's own subtraction and
+saturation. The shape-table interpolation takes three stages after a local
+capture of the table word. In placement at the slow corner the nearest
+engine path, the discriminator's upper slice product, had 8 ps to spare.
 
 10.4 Partition ports
 --------------------
@@ -982,13 +982,22 @@ below gives the cycles of each step.
 Step                                                     Cycles
 =======================================================  ======
 read of the estimator state (``a``, ``tau``)             2
-read of the shape table at ``{signal type, step}``       2
-interpolation ``R(tau)``                                 2
-first complex product, subtraction and saturation (D)    2
-second complex product, subtraction and saturation (a)   2
+operand register                                         1
+first complex product, subtraction and saturation (D)    3
+operand register                                         1
+second complex product, subtraction and saturation (a)   3
 write-back of ``a``                                      1
 total                                                    11
 =======================================================  ======
+
+The shape-table read (2 cycles) and the interpolation (3 cycles) run
+alongside the state read, from a pass that starts 3 cycles earlier. Each
+estimator context owns a 12-cycle pass on a phase wheel, context ``k``
+starting at phase ``3k``. The memories keep every phase that is a multiple
+of 3 free of the estimator: the history read for a new record uses phase 0,
+the history clear of a SETUP phase 3 and the smoother's write phase 6. An
+assertion in the estimator holds every iteration to 11 cycles from its state
+read to its write-back.
 
 10.7 Throughput
 ---------------
