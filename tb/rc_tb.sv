@@ -1,0 +1,1718 @@
+// ============================================================================
+// rc_tb.sv : self-checking top-level testbench of rhone_corr
+// ============================================================================
+
+module rc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rc_model_pkg::*;
+  import rc_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Schedule constants
+  // --------------------------------------------------------------------------
+  localparam longint BLOCK_CYCLES    = 10304;
+  localparam longint SLOT_CYCLES     = 320;
+  localparam longint FORWARD_LATENCY = 5;
+  // Guards around a slot start, in cycles, cover the command and ring paths
+  // into the partitions. Fills wait until the slot that asked has ended.
+  localparam longint EARLY_GUARD     = 64;
+  localparam longint LATE_GUARD      = 160;
+  localparam longint ENGINE_GUARD    = 256;
+  localparam longint FILL_DELAY      = 400;
+  localparam longint NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Outputs must be low once the reset has passed the top's two-stage
+  // synchronizer, the two partition pipeline registers and the port registers.
+  localparam longint RESET_ENTRY_CYCLES = 8;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+  logic          clk_core;
+  logic          clk_ring;
+  logic          rst_core_n;
+  logic          rst_ring_n;
+  logic          smp_in_valid;
+  logic [63:0]   smp_in_data;
+  logic          smp_out_valid;
+  logic [63:0]   smp_out_data;
+  logic          meas_valid;
+  logic [127:0]  meas_data;
+  logic          meas_ready;
+  logic          cmd_valid;
+  logic [63:0]   cmd_data;
+  logic          cmd_ready;
+  logic          chip_req_valid;
+  logic [8:0]    chip_req_channel;
+  logic          chip_req_half;
+  logic          chip_req_ready;
+  logic          chip_fill_valid;
+  logic [8:0]    chip_fill_channel;
+  logic          chip_fill_half;
+  logic [31:0]   chip_fill_data;
+  logic          chip_fill_ready;
+  logic          ring_in_valid;
+  logic [31:0]   ring_in_data;
+  logic          ring_out_valid;
+  logic [31:0]   ring_out_data;
+  logic          scan_en;
+  logic          test_mode;
+  logic [15:0]   scan_in;
+  logic [15:0]   scan_out;
+
+  rhone_corr dut (.*);
+
+  // --------------------------------------------------------------------------
+  // Run selection and clocks
+  // --------------------------------------------------------------------------
+  string  test_name;
+  real    period_ns;
+  real    core_high_ns;
+  real    core_low_ns;
+  int     errors;
+  longint cycle;
+  longint ring_cycle;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.6788;
+    core_high_ns = period_ns / 2.0;
+    core_low_ns  = period_ns - core_high_ns;
+  end
+
+  initial begin
+    clk_core = 1'b0;
+    #0.1;
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #0.37;
+    forever begin
+      #5.0 clk_ring = 1'b1;
+      #5.0 clk_ring = 1'b0;
+    end
+  end
+
+  // Mismatches are printed as they occur and raised as one $error at the end,
+  // because Verilator stops at the first $error and the run must still close.
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("MISMATCH [cycle %0d] %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bench state: knobs
+  // --------------------------------------------------------------------------
+  bit     drops_allowed;
+  int     meas_ready_mode;
+  int     chip_ready_mode;
+  int     sample_mode;
+  int     seed;
+  bit     fill_hold [512];
+  bit     core_in_reset;
+  longint reset_assert_cycle;
+  bit     ring_in_reset;
+  bit     core_ready_seen;
+  bit     verbose;
+
+  // --------------------------------------------------------------------------
+  // Model state
+  // --------------------------------------------------------------------------
+  typedef struct {
+    int          kind;
+    logic [63:0] value;
+    logic [1:0]  bank;
+    logic        half;
+    longint      first;
+    longint      last;
+    int          id;
+  } update_t;
+
+  localparam int UPDATE_COMMAND  = 0;
+  localparam int UPDATE_REGISTER = 1;
+  localparam int UPDATE_FILL     = 2;
+
+  typedef struct {
+    int                    alternatives;
+    logic [3:0][639:0]     record;
+    lane_state_t [3:0]     post;
+    logic [3:0][1:0]       request;
+    longint                block;
+    longint                slot_time;
+  } expect_t;
+
+  typedef struct {
+    longint lane_order;
+    int     channel;
+    int     status;
+    logic   flag;
+  } lane_entry_t;
+
+  lane_state_t    lane_state [512];
+  engine_state_t  engine_state [512];
+  logic [16383:0] shape;
+  update_t        cluster_updates [512][$];
+  update_t        engine_updates [512][$];
+  expect_t        expected [512][$];
+  lane_entry_t    lane_log [16][$];
+  logic           requests_expected [512][$];
+  logic           requests_seen [512][$];
+  longint         requests_seen_time [512][$];
+  int             lane_drops [16];
+  bit             lane_drop_pending [16];
+  int             update_id;
+
+  longint         word_count;
+  logic [4095:0]  block_samples [8];
+  longint         block_start [8];
+  longint         block_first_word [8];
+  longint         last_block_start;
+  longint         schedule_blocks [$];
+  int             schedule_slot;
+  int             overrun_count;
+  int             unknown_count;
+  longint         records_kept;
+  longint         records_by_block [longint];
+
+  // forwarded samples
+  logic [63:0]    forward_words [$];
+  longint         forward_times [$];
+  longint         forward_latency_max;
+  longint         forward_optional_before;
+
+  // refill responder
+  typedef struct {
+    int          channel;
+    logic        half;
+    logic [31:0] data;
+    longint      due;
+  } fill_t;
+  fill_t          fill_queue [$];
+  fill_t          fill_held [$];
+  longint         fill_lap [512][2];
+
+  // command driver
+  logic [63:0]    command_queue [$];
+  logic           cmd_ready_previous;
+  logic           fill_ready_previous;
+  logic [1:0]     meas_ready_history;
+  logic [1:0]     chip_ready_history;
+
+  // measurement beats
+  logic [127:0]   meas_beat0;
+  bit             meas_have_beat0;
+
+  // --------------------------------------------------------------------------
+  // Model: reset
+  // --------------------------------------------------------------------------
+  function automatic void model_reset();
+    for (int c = 0; c < 512; c++) begin
+      lane_state[c]   = cluster_sweep(lane_state[c]);
+      engine_state[c] = '0;
+      cluster_updates[c].delete();
+      engine_updates[c].delete();
+      expected[c].delete();
+      requests_expected[c].delete();
+      requests_seen[c].delete();
+      requests_seen_time[c].delete();
+      fill_hold[c] = 1'b0;
+    end
+    for (int l = 0; l < 16; l++) begin
+      lane_log[l].delete();
+      lane_drops[l]        = 0;
+      lane_drop_pending[l] = 1'b0;
+    end
+    word_count       = 0;
+    last_block_start = -NEVER;
+    schedule_blocks.delete();
+    schedule_slot    = 0;
+    overrun_count    = 0;
+    unknown_count    = 0;
+    records_kept     = 0;
+    records_by_block.delete();
+    fill_queue.delete();
+    fill_held.delete();
+    meas_have_beat0  = 1'b0;
+    forward_optional_before = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model: updates from commands, registers and fills
+  // --------------------------------------------------------------------------
+  function automatic lane_state_t apply_cluster(lane_state_t state, update_t update);
+    case (update.kind)
+      UPDATE_COMMAND:  return cluster_command(state, update.value);
+      UPDATE_REGISTER: return cluster_register_write(state, update.bank, update.half, update.value[31:0]);
+      default:         return refill_write(state, update.half, update.value[31:0]);
+    endcase
+  endfunction
+
+  function automatic engine_state_t apply_engine(engine_state_t state, update_t update);
+    if (update.kind == UPDATE_COMMAND) return engine_command(state, update.value);
+    return engine_register_write(state, update.bank, update.value[31:0]);
+  endfunction
+
+  function automatic int push_update(bit engine, int channel, int kind, logic [63:0] value,
+                                     logic [1:0] bank, logic half, longint first, longint last);
+    update_t update;
+    update.kind  = kind;
+    update.value = value;
+    update.bank  = bank;
+    update.half  = half;
+    update.first = first;
+    update.last  = last;
+    update.id    = ++update_id;
+    if (engine) engine_updates[channel].push_back(update);
+    else cluster_updates[channel].push_back(update);
+    return update.id;
+  endfunction
+
+  function automatic void finish_register_update(bit engine, int channel, int id, longint last,
+                                                 bit performed);
+    if (engine) begin
+      for (int i = 0; i < engine_updates[channel].size(); i++) begin
+        if (engine_updates[channel][i].id == id) begin
+          if (performed) engine_updates[channel][i].last = last;
+          else engine_updates[channel].delete(i);
+          return;
+        end
+      end
+    end else begin
+      for (int i = 0; i < cluster_updates[channel].size(); i++) begin
+        if (cluster_updates[channel][i].id == id) begin
+          if (performed) cluster_updates[channel][i].last = last;
+          else cluster_updates[channel].delete(i);
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // settled state for register reads
+  function automatic lane_state_t settled_lane(int channel);
+    lane_state_t state;
+    state = lane_state[channel];
+    for (int i = 0; i < cluster_updates[channel].size(); i++) state = apply_cluster(state, cluster_updates[channel][i]);
+    return state;
+  endfunction
+
+  function automatic engine_state_t settled_engine(int channel);
+    engine_state_t state;
+    state = engine_state[channel];
+    for (int i = 0; i < engine_updates[channel].size(); i++) state = apply_engine(state, engine_updates[channel][i]);
+    return state;
+  endfunction
+
+  function automatic void command_taken(logic [63:0] word, longint when);
+    logic [2:0] route;
+    int         channel;
+    route   = command_route(word);
+    channel = int'(word[59:51]);
+    if (route[0]) void'(push_update(0, channel, UPDATE_COMMAND, word, 2'd0, 1'b0, when, when));
+    if (route[1]) void'(push_update(1, channel, UPDATE_COMMAND, word, 2'd0, 1'b0, when, when));
+    if (route[2] && unknown_count < 65535) unknown_count++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model: refill requests
+  // --------------------------------------------------------------------------
+  function automatic void match_requests(int channel);
+    while (requests_expected[channel].size() > 0 && requests_seen[channel].size() > 0) begin
+      if (requests_expected[channel][0] !== requests_seen[channel][0]) begin
+        fail($sformatf("channel %0d refill request for half %0d, expected half %0d",
+                       channel, requests_seen[channel][0], requests_expected[channel][0]));
+      end
+      void'(requests_expected[channel].pop_front());
+      void'(requests_seen[channel].pop_front());
+      void'(requests_seen_time[channel].pop_front());
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model: one channel slot
+  // --------------------------------------------------------------------------
+  function automatic void compute_slot(int channel, longint block, longint slot_time);
+    lane_state_t  base;
+    lane_state_t  state;
+    slot_result_t result;
+    expect_t      entry;
+    update_t      ambiguous [$];
+    int           definite;
+    int           count;
+    bit           duplicate;
+    bit           any_dump;
+    bit           all_dump;
+
+    // open earlier outcome
+    for (int i = 0; i < expected[channel].size(); i++) begin
+      if (expected[channel][i].alternatives > 1) begin
+        fail($sformatf("bench: channel %0d slot of block %0d computed before an earlier record resolved",
+                       channel, block));
+      end
+    end
+    if (requests_expected[channel].size() > 0) begin
+      fail($sformatf("channel %0d: refill request for half %0d never came",
+                     channel, requests_expected[channel][0]));
+      requests_expected[channel].delete();
+    end
+    // stale refill requests
+    while (requests_seen[channel].size() > 0 && requests_seen_time[channel][0] < slot_time - EARLY_GUARD) begin
+      fail($sformatf("channel %0d: unexpected refill request for half %0d in cycle %0d",
+                     channel, requests_seen[channel][0], requests_seen_time[channel][0]));
+      void'(requests_seen[channel].pop_front());
+      void'(requests_seen_time[channel].pop_front());
+    end
+
+    // An update that lands near the swap window can take effect in this slot or
+    // the next. Every split of such updates is kept as an outcome, and the
+    // channel's record later selects the one the design took.
+    base     = lane_state[channel];
+    definite = 0;
+    while (definite < cluster_updates[channel].size()
+           && cluster_updates[channel][definite].last < slot_time - EARLY_GUARD) begin
+      base = apply_cluster(base, cluster_updates[channel][definite]);
+      definite++;
+    end
+    count = definite;
+    while (count < cluster_updates[channel].size()
+           && cluster_updates[channel][count].first <= slot_time + LATE_GUARD) begin
+      ambiguous.push_back(cluster_updates[channel][count]);
+      count++;
+    end
+    for (int i = 0; i < count; i++) void'(cluster_updates[channel].pop_front());
+
+    // outcome for each split of the ambiguous updates
+    entry.alternatives = 0;
+    entry.block        = block;
+    entry.slot_time    = slot_time;
+    entry.record       = '0;
+    entry.post         = '0;
+    entry.request      = '0;
+    any_dump = 1'b0;
+    all_dump = 1'b1;
+    for (int k = 0; k <= ambiguous.size(); k++) begin
+      state = base;
+      for (int i = 0; i < k; i++) state = apply_cluster(state, ambiguous[i]);
+      result = lane_slot(state, block_samples[block % 8], 9'(channel), 7'(block));
+      state  = result.state;
+      for (int i = k; i < ambiguous.size(); i++) state = apply_cluster(state, ambiguous[i]);
+      duplicate = 1'b0;
+      for (int a = 0; a < entry.alternatives; a++) begin
+        if (entry.post[a] == state && entry.record[a] == result.record
+            && entry.request[a] == {result.refill, result.refill_half}) duplicate = 1'b1;
+      end
+      if (!duplicate) begin
+        if (entry.alternatives == 4) begin
+          fail("bench: more than four outcomes for one slot");
+        end else begin
+          entry.record[entry.alternatives]  = result.record;
+          entry.post[entry.alternatives]    = state;
+          entry.request[entry.alternatives] = {result.refill, result.refill_half};
+          entry.alternatives++;
+          any_dump = any_dump | result.dump;
+          all_dump = all_dump & result.dump;
+        end
+      end
+    end
+
+    if (entry.alternatives == 1) begin
+      lane_state[channel] = entry.post[0];
+      if (entry.request[0][1]) begin
+        if (verbose) $display("expect request channel %0d half %0d block %0d", channel, entry.request[0][0], block);
+        requests_expected[channel].push_back(entry.request[0][0]);
+        match_requests(channel);
+      end
+      if (!any_dump) return;
+    end else if (!all_dump) begin
+      fail($sformatf("bench: ambiguous update for channel %0d in a slot without a record", channel));
+      lane_state[channel] = entry.post[0];
+      return;
+    end
+    expected[channel].push_back(entry);
+    lane_log[channel / 32].push_back('{block * 32 + channel % 32, channel, 0, 1'b0});
+  endfunction
+
+  // slots in schedule order
+  function automatic void model_tick();
+    longint slot_time;
+    if (schedule_blocks.size() == 0) return;
+    slot_time = block_start[schedule_blocks[0] % 8] + SLOT_CYCLES * schedule_slot;
+    if (cycle < slot_time + LATE_GUARD) return;
+    for (int lane = 0; lane < 16; lane++) begin
+      compute_slot(lane * 32 + schedule_slot, schedule_blocks[0], slot_time);
+    end
+    schedule_slot++;
+    if (schedule_slot == 32) begin
+      schedule_slot = 0;
+      void'(schedule_blocks.pop_front());
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model: sample words and blocks
+  // --------------------------------------------------------------------------
+  function automatic void word_taken(logic [63:0] word, longint when);
+    longint block;
+    int     index;
+    block = word_count / 64;
+    index = int'(word_count % 64);
+    block_samples[block % 8][64*index +: 64] = word;
+    if (index == 0) begin
+      block_first_word[block % 8] = when;
+      if (block >= 2 && when < block_start[(block - 2) % 8] + BLOCK_CYCLES) overrun_count++;
+    end
+    if (verbose && index == 63) $display("block %0d last word cycle %0d", block, when);
+    if (index == 63) begin
+      block_start[block % 8] = (when + 1 > last_block_start + BLOCK_CYCLES) ? when + 1
+                                                                         : last_block_start + BLOCK_CYCLES;
+      last_block_start = block_start[block % 8];
+      schedule_blocks.push_back(block);
+    end
+    word_count++;
+    forward_words.push_back(word);
+    forward_times.push_back(when);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model: measurement records
+  // --------------------------------------------------------------------------
+  function automatic void mark_lane(int channel, longint block, int status, logic flag);
+    int lane;
+    lane = channel / 32;
+    for (int i = 0; i < lane_log[lane].size(); i++) begin
+      if (lane_log[lane][i].lane_order == block * 32 + channel % 32 && lane_log[lane][i].status == 0) begin
+        lane_log[lane][i].status = status;
+        lane_log[lane][i].flag   = flag;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void record_arrived(logic [255:0] meas, longint when);
+    int             channel;
+    logic [15:0]    block16;
+    expect_t        entry;
+    engine_state_t  base;
+    engine_state_t  state;
+    engine_result_t result;
+    engine_result_t first_result;
+    logic [639:0]   record;
+    int             definite;
+    int             ambiguous;
+    bit             found;
+
+    channel = int'(meas[8:0]);
+    block16 = meas[24:9];
+    if (verbose) $display("record channel %0d block %0d cycle %0d", channel, block16, when);
+
+    // records lost on the way
+    while (expected[channel].size() > 0 && expected[channel][0].block[15:0] != block16) begin
+      if (!drops_allowed) begin
+        fail($sformatf("channel %0d record of block %0d missing (got block %0d)",
+                       channel, expected[channel][0].block, block16));
+      end
+      if (expected[channel][0].alternatives > 1) fail("bench: open outcome in a dropped record");
+      mark_lane(channel, expected[channel][0].block, 2, 1'b0);
+      void'(expected[channel].pop_front());
+    end
+    if (expected[channel].size() == 0) begin
+      fail($sformatf("unexpected measurement record for channel %0d block %0d", channel, block16));
+      return;
+    end
+    entry = expected[channel].pop_front();
+
+    // engine updates that certainly landed before this record
+    base     = engine_state[channel];
+    definite = 0;
+    while (definite < engine_updates[channel].size()
+           && engine_updates[channel][definite].last < entry.slot_time + ENGINE_GUARD) begin
+      base = apply_engine(base, engine_updates[channel][definite]);
+      definite++;
+    end
+    ambiguous = engine_updates[channel].size() - definite;
+
+    found = 1'b0;
+    for (int a = 0; a < entry.alternatives && !found; a++) begin
+      for (int k = 0; k <= ambiguous && !found; k++) begin
+        state = base;
+        for (int i = 0; i < k; i++) state = apply_engine(state, engine_updates[channel][definite + i]);
+        record      = entry.record[a];
+        record[487] = meas[32];
+        result      = engine_record(record, state, shape,
+                                    full_block_index(entry.block[6:0], (word_count + 63) / 64));
+        if (a == 0 && k == 0) first_result = result;
+        if (result.meas === meas) begin
+          found = 1'b1;
+          engine_state[channel] = result.next;
+          for (int i = 0; i < definite + k; i++) void'(engine_updates[channel].pop_front());
+          if (entry.alternatives > 1) begin
+            lane_state[channel] = entry.post[a];
+            if (entry.request[a][1]) requests_expected[channel].push_back(entry.request[a][0]);
+            match_requests(channel);
+          end
+        end
+      end
+    end
+
+    if (!found) begin
+      fail($sformatf("channel %0d block %0d record mismatch\n  got      %h\n  expected %h",
+                     channel, entry.block, meas, first_result.meas));
+      engine_state[channel] = first_result.next;
+      for (int i = 0; i < definite; i++) void'(engine_updates[channel].pop_front());
+      if (entry.alternatives > 1) begin
+        lane_state[channel] = entry.post[0];
+        if (entry.request[0][1]) requests_expected[channel].push_back(entry.request[0][0]);
+        match_requests(channel);
+      end
+    end
+    mark_lane(channel, entry.block, 1, meas[32]);
+    records_kept++;
+    if (records_by_block.exists(entry.block)) records_by_block[entry.block]++;
+    else records_by_block[entry.block] = 1;
+  endfunction
+
+  // drop flags and counters
+  function automatic void reconcile_drops();
+    for (int c = 0; c < 512; c++) begin
+      while (expected[c].size() > 0) begin
+        if (!drops_allowed) fail($sformatf("channel %0d record of block %0d never came",
+                                           c, expected[c][0].block));
+        mark_lane(c, expected[c][0].block, 2, 1'b0);
+        void'(expected[c].pop_front());
+      end
+    end
+    for (int l = 0; l < 16; l++) begin
+      while (lane_log[l].size() > 0) begin
+        if (lane_log[l][0].status == 2) begin
+          if (lane_drops[l] < 65535) lane_drops[l]++;
+          lane_drop_pending[l] = 1'b1;
+        end else begin
+          if (lane_log[l][0].flag !== lane_drop_pending[l]) begin
+            fail($sformatf("lane %0d record of channel %0d: drop flag %b, expected %b",
+                           l, lane_log[l][0].channel, lane_log[l][0].flag, lane_drop_pending[l]));
+          end
+          lane_drop_pending[l] = 1'b0;
+        end
+        void'(lane_log[l].pop_front());
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core clock: drivers and monitors
+  // --------------------------------------------------------------------------
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk_core) begin
+    logic [255:0] record;
+    logic [63:0]  noise;
+    longint       latency;
+    bit           checking;
+
+    checking = core_in_reset && cycle >= reset_assert_cycle + RESET_ENTRY_CYCLES;
+
+    // outputs held low in reset
+    if (checking) begin
+      if (smp_out_valid !== 1'b0) fail("smp_out_valid not 0 in core reset");
+      if (meas_valid !== 1'b0) fail("meas_valid not 0 in core reset");
+      if (chip_req_valid !== 1'b0) fail("chip_req_valid not 0 in core reset");
+      if (cmd_ready !== 1'b0) fail("cmd_ready not 0 in core reset");
+      if (chip_fill_ready !== 1'b0) fail("chip_fill_ready not 0 in core reset");
+    end
+
+    // forwarded samples
+    while (forward_times.size() > 0 && forward_times[0] < forward_optional_before
+           && cycle > forward_times[0] + FORWARD_LATENCY) begin
+      void'(forward_words.pop_front());
+      void'(forward_times.pop_front());
+    end
+    if (smp_out_valid === 1'b1 && !checking) begin
+      if (forward_words.size() == 0) begin
+        fail("smp_out_valid with no word in flight");
+      end else begin
+        latency = cycle - forward_times[0];
+        if (latency > forward_latency_max) forward_latency_max = latency;
+        if (latency != FORWARD_LATENCY) fail($sformatf("forward latency %0d cycles", latency));
+        if (smp_out_data !== forward_words[0]) begin
+          fail($sformatf("forwarded word %h, expected %h", smp_out_data, forward_words[0]));
+        end
+        void'(forward_words.pop_front());
+        void'(forward_times.pop_front());
+      end
+    end else if (smp_out_valid !== 1'b0 && !core_in_reset) begin
+      fail("smp_out_valid unknown");
+    end else if (forward_times.size() > 0 && cycle > forward_times[0] + FORWARD_LATENCY) begin
+      fail($sformatf("word taken in cycle %0d never forwarded", forward_times[0]));
+      void'(forward_words.pop_front());
+      void'(forward_times.pop_front());
+    end
+
+    // taken sample words
+    if (smp_in_valid && !core_in_reset) word_taken(smp_in_data, cycle);
+
+    // command link
+    if (cmd_valid && !core_in_reset) command_taken(cmd_data, cycle);
+    if (!core_in_reset && cmd_ready === 1'b1) core_ready_seen <= 1'b1;
+    if (command_queue.size() > 0 && cmd_ready_previous === 1'b1 && !core_in_reset) begin
+      cmd_valid <= 1'b1;
+      cmd_data  <= command_queue.pop_front();
+    end else begin
+      cmd_valid <= 1'b0;
+      cmd_data  <= '0;
+    end
+    cmd_ready_previous <= (cmd_ready === 1'b1);
+
+    // measurement link
+    if (meas_valid === 1'b1 && !core_in_reset) begin
+      if (meas_ready_history[1] !== 1'b1) fail("meas_valid without meas_ready two cycles before");
+      if (!meas_have_beat0) begin
+        meas_beat0      = meas_data;
+        meas_have_beat0 = 1'b1;
+      end else begin
+        meas_have_beat0 = 1'b0;
+        record = {meas_data, meas_beat0};
+        record_arrived(record, cycle);
+      end
+    end else if (meas_valid !== 1'b0 && !core_in_reset) begin
+      fail("meas_valid unknown");
+    end
+    case (meas_ready_mode)
+      0:       meas_ready <= 1'b1;
+      1:       meas_ready <= 1'b0;
+      default: begin
+        noise = mix(64'(cycle) ^ 64'(seed));
+        meas_ready <= noise[3:0] > 4'd5;
+      end
+    endcase
+    meas_ready_history <= {meas_ready_history[0], meas_ready};
+
+    // chip requests
+    if (chip_req_valid === 1'b1 && !core_in_reset) begin
+      if (chip_ready_history[1] !== 1'b1) fail("chip_req_valid without chip_req_ready two cycles before");
+      if (verbose) $display("request channel %0d half %0d cycle %0d", chip_req_channel, chip_req_half, cycle);
+      requests_seen[chip_req_channel].push_back(chip_req_half);
+      requests_seen_time[chip_req_channel].push_back(cycle);
+      match_requests(int'(chip_req_channel));
+      begin
+        fill_t fill;
+        fill.channel = int'(chip_req_channel);
+        fill.half    = chip_req_half;
+        fill.data    = chip_half(fill.channel, 64 * fill_lap[fill.channel][fill.half] + 32 * fill.half);
+        fill.due     = cycle + FILL_DELAY;
+        fill_lap[fill.channel][fill.half]++;
+        if (fill_hold[fill.channel]) fill_held.push_back(fill);
+        else fill_queue.push_back(fill);
+      end
+    end else if (chip_req_valid !== 1'b0 && !core_in_reset) begin
+      fail("chip_req_valid unknown");
+    end
+    case (chip_ready_mode)
+      0:       chip_req_ready <= 1'b1;
+      default: begin
+        noise = mix(64'(cycle) * 3 ^ 64'(seed));
+        chip_req_ready <= noise[2:0] > 3'd2;
+      end
+    endcase
+    chip_ready_history <= {chip_ready_history[0], chip_req_ready};
+
+    // chip fills
+    if (chip_fill_valid && !core_in_reset) begin
+      void'(push_update(0, int'(chip_fill_channel), UPDATE_FILL, {32'd0, chip_fill_data}, 2'd0,
+                        chip_fill_half, cycle, cycle));
+    end
+    if (fill_queue.size() > 0 && fill_queue[0].due <= cycle + 1 && fill_ready_previous === 1'b1
+        && !core_in_reset) begin
+      fill_t fill;
+      fill = fill_queue.pop_front();
+      chip_fill_valid   <= 1'b1;
+      chip_fill_channel <= 9'(fill.channel);
+      chip_fill_half    <= fill.half;
+      chip_fill_data    <= fill.data;
+    end else begin
+      chip_fill_valid   <= 1'b0;
+      chip_fill_channel <= '0;
+      chip_fill_half    <= 1'b0;
+      chip_fill_data    <= '0;
+    end
+    fill_ready_previous <= (chip_fill_ready === 1'b1);
+
+    if (!core_in_reset) model_tick();
+  end
+
+  // --------------------------------------------------------------------------
+  // Register ring: driver and monitor
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic [31:0] header;
+    logic [31:0] data;
+    longint      core_time;
+  } ring_answer_t;
+
+  logic [31:0]   ring_transmit [$];
+  logic [31:0]   pass_words [$];
+  longint        pass_due [$];
+  ring_answer_t  ring_answers [int];
+  logic [31:0]   ring_header;
+  bit            ring_have_header;
+  int            ring_tag;
+
+  always @(posedge clk_ring) begin
+    ring_cycle <= ring_cycle + 1;
+
+    // packets passed on
+    if (ring_in_reset) ring_have_header = 1'b0;
+    while (pass_due.size() > 0 && (ring_in_reset || pass_due[0] < ring_cycle)) begin
+      if (!ring_in_reset) fail($sformatf("ring word %h not passed on", pass_words[0]));
+      void'(pass_words.pop_front());
+      void'(pass_due.pop_front());
+    end
+    if (ring_in_reset && ring_out_valid === 1'b1 && ring_cycle > 3) begin
+      fail("ring_out_valid in ring reset");
+    end
+    if (!ring_in_reset && ring_out_valid === 1'b1) begin
+      if (pass_due.size() > 0 && pass_due[0] == ring_cycle) begin
+        if (ring_out_data !== pass_words[0]) begin
+          fail($sformatf("ring word passed on as %h, expected %h", ring_out_data, pass_words[0]));
+        end
+        void'(pass_words.pop_front());
+        void'(pass_due.pop_front());
+      end else if (!ring_have_header) begin
+        ring_header      = ring_out_data;
+        ring_have_header = 1'b1;
+      end else begin
+        ring_have_header = 1'b0;
+        if (ring_header[31:28] != RING_NODE || ring_header[26] !== 1'b1) begin
+          fail($sformatf("ring answer header %h", ring_header));
+        end else if (ring_answers.exists(int'(ring_header[24:16]))) begin
+          fail($sformatf("second answer for ring tag %0d", ring_header[24:16]));
+        end else begin
+          ring_answers[int'(ring_header[24:16])] = '{ring_header, ring_out_data, cycle};
+        end
+      end
+    end else if (!ring_in_reset && ring_have_header) begin
+      fail("ring packet split");
+      ring_have_header = 1'b0;
+    end else if (!ring_in_reset && ring_out_valid !== 1'b0 && ring_cycle > 3) begin
+      fail("ring_out_valid unknown");
+    end
+    if (pass_due.size() > 0 && pass_due[0] == ring_cycle && !ring_in_reset) begin
+      fail($sformatf("ring word %h not passed on", pass_words[0]));
+      void'(pass_words.pop_front());
+      void'(pass_due.pop_front());
+    end
+
+    // words out
+    if (ring_transmit.size() > 0) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= ring_transmit.pop_front();
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data  <= '0;
+    end
+  end
+
+  // packet out, passed-on words expected
+  task automatic ring_send(logic [31:0] header, logic [31:0] data, bit passes);
+    @(negedge clk_ring);
+    if (passes) begin
+      pass_words.push_back(header);
+      pass_due.push_back(ring_cycle + 2 + ring_transmit.size());
+      pass_words.push_back(data);
+      pass_due.push_back(ring_cycle + 3 + ring_transmit.size());
+    end
+    ring_transmit.push_back(header);
+    ring_transmit.push_back(data);
+  endtask
+
+  task automatic ring_start(logic write, logic [15:0] address, logic [31:0] data, output int tag);
+    tag      = ring_tag;
+    ring_tag = (ring_tag + 1) % 512;
+    ring_answers.delete(tag);
+    ring_send({RING_NODE, write, 2'b00, 9'(tag), address}, data, 1'b0);
+  endtask
+
+  task automatic ring_wait(int tag, int timeout_ring_cycles, output ring_answer_t answer,
+                           output bit answered);
+    answered = 1'b0;
+    for (int i = 0; i < timeout_ring_cycles && !answered; i++) begin
+      @(posedge clk_ring);
+      #0.01;
+      if (ring_answers.exists(tag)) begin
+        answer   = ring_answers[tag];
+        answered = 1'b1;
+        ring_answers.delete(tag);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register map of the model
+  // --------------------------------------------------------------------------
+  typedef enum int {REG_UNMAPPED, REG_BANK, REG_SHAPE, REG_ESTIMATOR, REG_READ_ONLY} register_kind_t;
+
+  function automatic register_kind_t register_kind(logic [15:0] address);
+    logic [12:0] offset;
+    offset = address[12:0];
+    case (address[15:13])
+      3'd0, 3'd1, 3'd2, 3'd3: begin
+        if (!offset[12] && offset[9:8] == 2'b00) return REG_BANK;
+        if (offset[12:3] == 10'h200 && offset[2:0] <= 3'd5) return REG_READ_ONLY;
+        return REG_UNMAPPED;
+      end
+      3'd4: begin
+        if (offset[12:9] == 4'b0000) return REG_SHAPE;
+        if (offset[12:11] == 2'b01) return REG_ESTIMATOR;
+        if (offset <= 13'h1002 && offset >= 13'h1000) return REG_READ_ONLY;
+        return REG_UNMAPPED;
+      end
+      3'd7: begin
+        if (offset <= 13'h0002) return REG_READ_ONLY;
+        return REG_UNMAPPED;
+      end
+      default: return REG_UNMAPPED;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_value(logic [15:0] address);
+    logic [12:0]   offset;
+    int            channel;
+    lane_state_t   lane;
+    engine_state_t engine;
+    offset = address[12:0];
+    case (register_kind(address))
+      REG_BANK: begin
+        channel = int'({address[14:13], offset[7:1]});
+        lane    = settled_lane(channel);
+        return cluster_register_read(lane, offset[11:10], offset[0]);
+      end
+      REG_SHAPE: return shape[64 * int'(offset[8:1]) + 32 * int'(offset[0]) +: 32];
+      REG_ESTIMATOR: begin
+        channel = int'(offset[10:2]);
+        engine  = settled_engine(channel);
+        return engine.state[32 * offset[1:0] +: 32];
+      end
+      REG_READ_ONLY: begin
+        if (address[15:13] == 3'd7) begin
+          case (offset[1:0])
+            2'd0:    return IDENTITY;
+            2'd1:    return 32'(unknown_count);
+            default: return 32'((word_count + 63) / 64);
+          endcase
+        end else if (address[15:13] == 3'd4) begin
+          case (offset[1:0])
+            2'd0:    return 32'(records_kept);
+            2'd1:    return 32'd0;
+            default: return 32'h0000_0100;
+          endcase
+        end else begin
+          case (offset[2:0])
+            3'd4:    return 32'(overrun_count);
+            3'd5:    return {23'd0, 1'b1, 6'd0, address[14:13]};
+            default: return 32'(lane_drops[4 * address[14:13] + offset[1:0]]);
+          endcase
+        end
+      end
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register accesses
+  // --------------------------------------------------------------------------
+  task automatic register_write(logic [15:0] address, logic [31:0] data, bit expect_error = 0);
+    int             tag;
+    int             id;
+    int             channel;
+    bit             engine_side;
+    bit             answered;
+    ring_answer_t   answer;
+    register_kind_t kind;
+    kind        = register_kind(address);
+    id          = -1;
+    engine_side = 1'b0;
+    channel     = 0;
+    if (kind == REG_BANK) begin
+      channel = int'({address[14:13], address[7:1]});
+      id = push_update(0, channel, UPDATE_REGISTER, {32'd0, data}, address[11:10], address[0],
+                       cycle, NEVER);
+    end else if (kind == REG_ESTIMATOR) begin
+      engine_side = 1'b1;
+      channel     = int'(address[10:2]);
+      id = push_update(1, channel, UPDATE_REGISTER, {32'd0, data}, address[1:0], 1'b0, cycle, NEVER);
+    end
+    ring_start(1'b1, address, data, tag);
+    ring_wait(tag, 400, answer, answered);
+    if (!answered) begin
+      fail($sformatf("no ring answer to write of %h", address));
+      return;
+    end
+    if (kind == REG_UNMAPPED || kind == REG_READ_ONLY || expect_error) begin
+      if (answer.header[25] !== 1'b1) fail($sformatf("write to %h answered without error", address));
+    end else if (answer.header[25] !== 1'b0) begin
+      fail($sformatf("write to %h answered with error", address));
+    end
+    if (id >= 0) finish_register_update(engine_side, channel, id, answer.core_time,
+                                        answer.header[25] === 1'b0);
+    if (kind == REG_SHAPE && answer.header[25] === 1'b0) begin
+      shape[64 * int'(address[8:1]) + 32 * int'(address[0]) +: 32] = data;
+    end
+  endtask
+
+  task automatic register_check(logic [15:0] address, bit expect_error = 0);
+    int           tag;
+    bit           answered;
+    bit           error_expected;
+    ring_answer_t answer;
+    logic [31:0]  value;
+    ring_start(1'b0, address, 32'hDEAD_BEEF, tag);
+    ring_wait(tag, 400, answer, answered);
+    if (!answered) begin
+      fail($sformatf("no ring answer to read of %h", address));
+      return;
+    end
+    error_expected = expect_error || register_kind(address) == REG_UNMAPPED;
+    value          = error_expected ? 32'd0 : register_value(address);
+    if (answer.header[25] !== error_expected) begin
+      fail($sformatf("read of %h: error bit %b, expected %b", address, answer.header[25], error_expected));
+    end else if (answer.data !== value) begin
+      fail($sformatf("read of %h gave %h, expected %h", address, answer.data, value));
+    end
+  endtask
+
+  function automatic logic [15:0] bank_address(int channel, int bank, int half);
+    return {3'(channel / 128), 1'b0, 2'(bank), 2'b00, 7'(channel % 128), 1'(half)};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stimulus tasks
+  // --------------------------------------------------------------------------
+  task automatic send_command(logic [63:0] word);
+    command_queue.push_back(word);
+  endtask
+
+  task automatic wait_commands();
+    while (command_queue.size() > 0) @(posedge clk_core);
+    repeat (40) @(posedge clk_core);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge clk_core);
+  endtask
+
+  function automatic logic [63:0] next_word(longint index);
+    case (sample_mode)
+      1:       return 64'h8888_8888_8888_8888;
+      default: return random_word(index, seed);
+    endcase
+  endfunction
+
+  longint words_fed;
+
+  // Words change on the falling edge. Verilator with --timing can let a
+  // nonblocking drive from a process resumed at the rising edge reach the
+  // design in that same edge.
+  task automatic feed_words(int count, int spacing);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk_core);
+      smp_in_valid <= 1'b1;
+      smp_in_data  <= next_word(words_fed);
+      words_fed++;
+      @(negedge clk_core);
+      smp_in_valid <= 1'b0;
+      smp_in_data  <= '0;
+      repeat (spacing - 2) @(negedge clk_core);
+    end
+  endtask
+
+  task automatic setup_channel(int channel, channel_config_t settings);
+    send_command(command(OP_CARRIER_FREQ, channel, {16'd0, settings.carrier_freq}));
+    send_command(command(OP_CODE_RATE, channel, {16'd0, settings.code_rate}));
+    send_command(command(OP_CARRIER_PHASE, channel, {16'd0, settings.carrier_phase}));
+    send_command(code_phase_command(channel, settings.fraction, settings.window, settings.segment));
+    send_command(chips_command(channel, 1'b0, chip_half(channel, 0)));
+    send_command(chips_command(channel, 1'b1, chip_half(channel, 32)));
+    send_command(taps_command(channel, settings.narrow, settings.wide, settings.reflected));
+    send_command(weights_command(channel, settings.rho, settings.beta));
+    send_command(loop_command(channel, settings.shift, settings.iterations, settings.tau));
+    send_command(setup_command(channel, settings.length, settings.signal_type, 1'b1));
+    fill_lap[channel][0] = 1;
+    fill_lap[channel][1] = 1;
+  endtask
+
+  task automatic write_shape(logic [3:0] types);
+    for (int t = 0; t < 4; t++) begin
+      if (types[t]) begin
+        for (int step = 0; step < 64; step++) begin
+          register_write({3'd4, 4'd0, 2'(t), 6'(step), 1'b0}, shape_word(2'(t), 6'(step)));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    core_ready_seen = 1'b0;
+    for (int i = 0; i < 5000 && !core_ready_seen; i++) @(posedge clk_core);
+    if (!core_ready_seen) fail("cmd_ready never rose after reset");
+    @(posedge clk_core);
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge clk_core);
+    #0.05;
+    rst_core_n              = 1'b0;
+    core_in_reset           = 1'b1;
+    reset_assert_cycle      = cycle;
+    model_reset();
+    forward_optional_before = cycle + 1;
+    command_queue.delete();
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk_core);
+    #0.05;
+    rst_core_n          = 1'b1;
+    fork
+      begin
+        core_ready_seen = 1'b0;
+        repeat (2) @(posedge clk_core);
+        core_in_reset = 1'b0;
+        forward_words.delete();
+        forward_times.delete();
+        model_reset();
+      end
+    join
+  endtask
+
+  task automatic bring_up();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    core_in_reset = 1'b1;
+    ring_in_reset = 1'b1;
+    reset_assert_cycle = 0;
+    repeat (6) @(posedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (3) @(posedge clk_ring);
+    ring_in_reset = 1'b0;
+    release_core_reset();
+    wait_core_ready();
+  endtask
+
+  // wait for the last records
+  task automatic drain();
+    wait_until(last_block_start + BLOCK_CYCLES + 3000);
+  endtask
+
+  function automatic longint slot_start(longint block, int slot);
+    return block_start[block % 8] + SLOT_CYCLES * slot;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+  task automatic wait_block(longint block);
+    while (word_count < 64 * (block + 1)) @(posedge clk_core);
+  endtask
+
+  task automatic run_workload();
+    channel_config_t settings;
+    longint          span;
+    longint          records;
+    fork
+      write_shape(4'b1001);
+      for (int c = 0; c < 512; c++) begin
+        int channel;
+        channel  = (c % 4) * 128 + c / 4;
+        settings = random_config(channel, seed);
+        settings.signal_type = (channel % 2) ? 2'd3 : 2'd0;
+        setup_channel(channel, settings);
+      end
+    join
+    wait_commands();
+    feed_words(128, 192);
+    span = 128 * 192;
+    drain();
+    records = 0;
+    for (longint b = 0; b < 2; b++) if (records_by_block.exists(b)) records += records_by_block[b];
+    $display("FIGURE channel_samples_per_kcycle %0d", records * 512 * 1000 / span);
+    $display("FIGURE forward_latency_cycles %0d", forward_latency_max);
+    if (records != 1024) fail($sformatf("%0d records over two blocks, expected 1024", records));
+  endtask
+
+  // small channel group
+  task automatic setup_group(int channels [$], logic [11:0] length, int types);
+    channel_config_t settings;
+    foreach (channels[i]) begin
+      settings = random_config(channels[i], seed);
+      settings.signal_type = 2'(i % types);
+      settings.length      = length;
+      setup_channel(channels[i], settings);
+    end
+  endtask
+
+  task automatic run_core_reset();
+    int           group [$];
+    int           tag;
+    int           tag_in_reset;
+    bit           answered;
+    ring_answer_t answer;
+    group = '{5, 170, 300, 477};
+    fork
+      write_shape(4'b0011);
+      setup_group(group, 12'd1, 2);
+    join
+    wait_commands();
+    feed_words(128, 164);
+    feed_words(20, 164);
+
+    // reset in mid-block
+    ring_start(1'b0, 16'hE000, 32'h0, tag);
+    repeat (2) @(posedge clk_ring);
+    fork
+      feed_words(10, 37);
+      begin
+        assert_core_reset();
+        repeat (6) @(posedge clk_ring);
+        ring_start(1'b0, 16'hE000, 32'h0, tag_in_reset);
+        repeat (30) @(posedge clk_ring);
+      end
+    join
+    ring_wait(tag, 200, answer, answered);
+    if (answered && answer.header[25] === 1'b0 && answer.data !== IDENTITY) fail("identity read across reset");
+    ring_wait(tag_in_reset, 200, answer, answered);
+    if (!answered) fail("no answer to a ring access in core reset");
+    else if (answer.header[25] !== 1'b1) fail("ring access in core reset answered without error");
+
+    // accesses right after reset
+    send_command(command(OP_CARRIER_FREQ, 170, 48'h0000_1234_5678));
+    fork
+      release_core_reset();
+      begin
+        @(posedge clk_ring);
+        ring_start(1'b0, 16'hE000, 32'h0, tag);
+        ring_wait(tag, 200, answer, answered);
+        if (!answered) fail("no answer to the first ring access after core reset");
+        else if (answer.header[25] === 1'b0 && answer.data !== IDENTITY) fail("identity read after reset");
+      end
+    join
+    wait_core_ready();
+    wait_commands();
+
+    // idle until set up again
+    feed_words(128, 164);
+    drain();
+    register_check(16'hE000);
+    register_check(16'hE001);
+    register_check(16'hE002);
+    register_check(bank_address(170, 1, 0));
+    register_check(bank_address(170, 2, 0));
+    register_check({3'd2, 13'h1005});
+    register_check({3'd4, 13'h1002});
+    register_check({3'd4, 13'h1000});
+
+    setup_group(group, 12'd1, 2);
+    wait_commands();
+    feed_words(128, 164);
+    drain();
+    register_check({3'd4, 13'h1000});
+  endtask
+
+  task automatic run_ring_reset();
+    int           group [$];
+    int           tag;
+    int           next_tag;
+    bit           answered;
+    ring_answer_t answer;
+    logic [31:0]  written;
+    logic [15:0]  target;
+    group  = '{33, 200};
+    target = bank_address(400, 1, 1);
+    fork
+      write_shape(4'b0001);
+      setup_group(group, 12'd1, 1);
+    join
+    register_write(target, 32'h7777_0000);
+    wait_commands();
+    fork
+      feed_words(320, 164);
+      begin
+        repeat (40) @(posedge clk_ring);
+
+        // words of other nodes pass unchanged
+        ring_send(32'h3800_1234, 32'hCAFE_F00D, 1'b1);
+        ring_send(32'h5401_0002, 32'h0000_0001, 1'b1);
+        repeat (8) @(posedge clk_ring);
+
+        // an access that arrives during another
+        ring_start(1'b0, 16'hE000, 32'h0, tag);
+        ring_start(1'b1, target, 32'h1111_2222, next_tag);
+        ring_wait(next_tag, 100, answer, answered);
+        if (!answered || answer.header[26:25] !== 2'b11) fail("overlapping ring access not refused");
+        ring_wait(tag, 200, answer, answered);
+        if (!answered || answer.data !== IDENTITY) fail("first of two overlapping accesses lost");
+        register_check(target);
+
+        // ring reset mid-access
+        for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+          for (int i = 0; i < repeat_count; i++) register_check(16'hE000);
+          written = 32'hA5A5_0000 + 32'(repeat_count);
+          ring_start(1'b1, target, written, tag);
+          repeat (1 + repeat_count % 2) @(posedge clk_ring);
+          @(negedge clk_ring);
+          rst_ring_n    = 1'b0;
+          ring_in_reset = 1'b1;
+          repeat (3) @(posedge clk_ring);
+          @(negedge clk_ring);
+          rst_ring_n = 1'b1;
+          repeat (2) @(posedge clk_ring);
+          ring_in_reset = 1'b0;
+          ring_answers.delete(tag);
+          ring_start(1'b0, bank_address(33, 1, 0), 32'h0, next_tag);
+          ring_wait(next_tag, 200, answer, answered);
+          if (!answered) fail("no answer to the first access after ring reset");
+          else if (answer.header[25] !== 1'b0 || answer.data !== register_value(bank_address(33, 1, 0))) begin
+            fail($sformatf("first access after ring reset answered %h %h", answer.header, answer.data));
+          end
+          if (ring_answers.exists(tag)) fail("answer to an access cut by ring reset");
+
+          // cut write whole or absent
+          ring_start(1'b0, target, 32'h0, next_tag);
+          ring_wait(next_tag, 200, answer, answered);
+          if (!answered) begin
+            fail("no answer to read-back after ring reset");
+          end else if (answer.data === written) begin
+            void'(push_update(0, 400, UPDATE_REGISTER, {32'd0, written}, 2'd1, 1'b1, cycle, cycle));
+          end else if (answer.data !== register_value(target)) begin
+            fail($sformatf("write cut by ring reset left %h", answer.data));
+          end
+        end
+      end
+    join
+    drain();
+    register_check(target);
+  endtask
+
+  task automatic run_backpressure();
+    int group [$];
+    int tag;
+    bit answered;
+    ring_answer_t answer;
+    group = '{2, 20, 103, 510};
+    drops_allowed = 1'b1;
+    fork
+      write_shape(4'b0011);
+      setup_group(group, 12'd1, 2);
+    join
+    wait_commands();
+    meas_ready_mode = 2;
+    feed_words(64, 164);
+    fork
+      feed_words(320, 164);
+      begin
+        wait_block(0);
+        wait_until(block_start[0] + 500);
+        meas_ready_mode = 1;
+        wait_until(block_start[0] + 4 * BLOCK_CYCLES);
+        meas_ready_mode = 0;
+      end
+    join
+    drain();
+    reconcile_drops();
+    for (int l = 0; l < 4; l++) begin
+      register_check({3'(group[l] / 128), 10'h200, 3'((group[l] / 32) % 4)});
+    end
+    register_check({3'd4, 13'h1000});
+    ring_start(1'b0, {3'd4, 13'h1001}, 32'h0, tag);
+    ring_wait(tag, 400, answer, answered);
+    if (!answered || answer.data == 32'd0) fail("no record was held behind an earlier one");
+  endtask
+
+  task automatic run_refill();
+    channel_config_t settings;
+    int              late;
+    int              reflected;
+    int              near;
+    chip_ready_mode = 1;
+
+    // largest reflected offset
+    reflected = 37;
+    settings = random_config(reflected, seed);
+    settings.window      = 6'd33;
+    settings.fraction    = 32'h1000_0000;
+    settings.narrow      = 8'd8;
+    settings.wide        = 8'd32;
+    settings.reflected   = 8'd255;
+    settings.signal_type = 2'd0;
+    setup_channel(reflected, settings);
+    near = 38;
+    settings.reflected   = 8'd0;
+    settings.signal_type = 2'd3;
+    setup_channel(near, settings);
+
+    // late refills
+    late = 300;
+    settings = random_config(late, seed);
+    settings.window      = 6'd28;
+    settings.fraction    = 32'h0;
+    settings.code_rate   = 32'd167_772_160;
+    settings.reflected   = 8'd16;
+    settings.signal_type = 2'd0;
+    setup_channel(late, settings);
+    fill_hold[late] = 1'b1;
+    write_shape(4'b1001);
+    wait_commands();
+    fork
+      feed_words(384, 164);
+      begin
+        wait_block(2);
+        wait_until(block_start[2] + BLOCK_CYCLES + 2000);
+        fill_hold[late] = 1'b0;
+        while (fill_held.size() > 0) begin
+          fill_t fill;
+          fill     = fill_held.pop_front();
+          fill.due = cycle + 10;
+          fill_queue.push_back(fill);
+        end
+      end
+    join
+    drain();
+  endtask
+
+  task automatic run_integrations();
+    channel_config_t settings;
+    int              saturating;
+    int              two;
+    int              three;
+    int              pilot;
+    int              renewed;
+    sample_mode = 1;
+
+    saturating = 161;
+    settings = random_config(saturating, seed);
+    settings.carrier_freq  = 32'd0;
+    settings.carrier_phase = 32'h2000_0000;
+    settings.code_rate     = 32'd0;
+    settings.length        = 12'd13;
+    settings.signal_type   = 2'd0;
+    setup_channel(saturating, settings);
+
+    two = 70;
+    settings = random_config(two, seed);
+    settings.length      = 12'd2;
+    settings.signal_type = 2'd1;
+    setup_channel(two, settings);
+
+    three = 290;
+    settings = random_config(three, seed);
+    settings.length      = 12'd3;
+    settings.signal_type = 2'd2;
+    setup_channel(three, settings);
+
+    pilot = 415;
+    settings = random_config(pilot, seed);
+    settings.length      = 12'd3;
+    settings.signal_type = 2'd3;
+    setup_channel(pilot, settings);
+
+    renewed = 230;
+    settings = random_config(renewed, seed);
+    settings.length      = 12'd2;
+    settings.signal_type = 2'd0;
+    setup_channel(renewed, settings);
+    wait_commands();
+
+    fork
+      write_shape(4'b1111);
+      feed_words(13 * 64, 164);
+      begin
+        // taps changed mid-stream
+        for (int block = 0; block < 12; block++) begin
+          wait_block(block);
+          wait_until(block_start[block % 8] + 5000);
+          if (block % 2 == 1) send_command(taps_command(two, 8'(3 + block), 8'(20 + 2 * block), 8'(21 * block)));
+          if (block % 3 != 0) send_command(taps_command(three, 8'(10 + block), 8'(30 + block), 8'(255 - 9 * block)));
+          if (block == 5) send_command(taps_command(pilot, 8'd16, 8'd48, 8'd255));
+          if (block == 4) begin
+            settings = random_config(renewed, seed + 1);
+            send_command(command(OP_CARRIER_FREQ, renewed, {16'd0, settings.carrier_freq}));
+            send_command(code_phase_command(renewed, settings.fraction, settings.window, settings.segment));
+            send_command(chips_command(renewed, 1'b0, chip_half(renewed, 1000)));
+            send_command(chips_command(renewed, 1'b1, chip_half(renewed, 1032)));
+            send_command(setup_command(renewed, 12'd1, 2'd2, 1'b1));
+          end
+        end
+      end
+    join
+    drain();
+  endtask
+
+  typedef struct {
+    longint      time_to_send;
+    logic [63:0] word;
+  } timed_command_t;
+
+  task automatic run_commands();
+    int             group [$];
+    int             offsets [$];
+    logic [3:0]     opcodes [$];
+    timed_command_t events [$];
+    timed_command_t event_entry;
+    logic [63:0]    value;
+    logic [3:0]     opcode;
+    int             channel;
+    int             index;
+    longint         start;
+    group   = '{35, 128 + 64 + 9, 256 + 96 + 17, 384 + 25};
+    offsets = '{-60, -20, 0, 6, 14, 30, 48, 63, 70, 130, 250, 318, 326, 340, 360, 380, 400, 430,
+                -40, 10, 100, 300};
+    opcodes = '{OP_CARRIER_FREQ, OP_CODE_RATE, OP_CARRIER_PHASE, OP_CODE_PHASE, OP_TAPS,
+                OP_SETUP, OP_CHIPS};
+    fork
+      write_shape(4'b0011);
+      setup_group(group, 12'd1, 2);
+    join
+
+    // every opcode, including unknown ones
+    send_command(command(OP_NOP, 3, 48'h0));
+    send_command(command(4'hA, 4, 48'h1));
+    send_command(command(4'hF, 500, 48'h2));
+    wait_commands();
+
+    fork
+      feed_words(7 * 64, 164);
+      for (int block = 1; block < 6; block++) begin
+        wait_block(block);
+        events.delete();
+
+        // cluster commands at every phase of the slot
+        for (int k = 1; k < 4; k++) begin
+          channel = group[k];
+          start   = slot_start(block, channel % 32);
+          value   = mix(64'(block * 16 + k + seed));
+          index   = block * 3 + k;
+          opcode  = opcodes[index % 7];
+          case (opcode)
+            OP_TAPS:       value = taps_command(channel, value[7:0] % 40, value[15:8] % 80, value[23:16]);
+            OP_SETUP:      value = setup_command(channel, 12'd1, 2'(index % 2), 1'b1);
+            OP_CHIPS:      value = chips_command(channel, lane_state[channel].chan[5], value[31:0]);
+            OP_CODE_RATE:  value = command(OP_CODE_RATE, channel, {16'd0, 32'd71_000_000 + 32'(value[19:0])});
+            OP_CODE_PHASE: value = code_phase_command(channel, value[31:0], value[37:32], 6'(value[45:40] % 33));
+            default:       value = command(opcode, channel, value[47:0]);
+          endcase
+          events.push_back('{start + offsets[index % offsets.size()] - 3, value});
+        end
+
+        // engine commands near the estimator
+        start = slot_start(block, group[1] % 32) + SLOT_CYCLES + 64;
+        events.push_back('{start + 20 * block, weights_command(group[1], 16'(9000 + 500 * block), 16'(3000 + 100 * block))});
+        start = slot_start(block, group[2] % 32) + SLOT_CYCLES + 64;
+        events.push_back('{start + 15 * block + 5, loop_command(group[2], 4'(block % 4), 2'(block % 4), 12'(700 * block))});
+        events.sort(x) with (x.time_to_send);
+        foreach (events[i]) begin
+          wait_until(events[i].time_to_send);
+          send_command(events[i].word);
+        end
+      end
+      begin
+        // register writes at slot phases
+        for (int block = 1; block < 6; block++) begin
+          wait_block(block);
+          wait_until(slot_start(block, group[0] % 32) - 200 + 90 * block);
+          register_write(bank_address(group[0], 1, 0), 32'h0100_0000 * block + 32'h1234);
+          wait_until(slot_start(block, group[3] % 32) + SLOT_CYCLES + 40 + 30 * block);
+          register_write({3'd4, 2'b01, 9'(group[3]), 2'd2}, 32'h4000_3000 + 32'(block));
+        end
+      end
+    join
+    drain();
+    foreach (group[k]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        register_check(bank_address(group[k], bank, 0));
+        register_check(bank_address(group[k], bank, 1));
+      end
+      for (int w = 0; w < 4; w++) register_check({3'd4, 2'b01, 9'(group[k]), 2'(w)});
+    end
+    register_check(16'hE001);
+    register_check({3'd4, 13'h1001});
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] read_only [$];
+    logic [15:0] unmapped [$];
+    logic [15:0] address;
+    logic [63:0] value;
+
+    // values after reset
+    register_check(16'hE000);
+    register_check(16'hE001);
+    register_check(16'hE002);
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < 6; l++) register_check({3'(k), 10'h200, 3'(l)});
+      register_check(bank_address(128 * k + 17 * k + 3, 2, 0));
+      register_check(bank_address(128 * k + 17 * k + 3, 2, 1));
+    end
+    for (int r = 0; r < 3; r++) register_check({3'd4, 13'h1000 + 13'(r)});
+    for (int w = 0; w < 4; w++) register_check({3'd4, 2'b01, 9'd300, 2'(w)});
+
+    // read-only registers refuse writes
+    read_only = '{16'hE000, 16'hE001, 16'hE002, {3'd1, 13'h1000}, {3'd2, 13'h1004},
+                  {3'd3, 13'h1005}, {3'd4, 13'h1000}, {3'd4, 13'h1001}, {3'd4, 13'h1002}};
+    foreach (read_only[i]) begin
+      register_write(read_only[i], 32'hFFFF_FFFF);
+      register_check(read_only[i]);
+    end
+
+    // unmapped addresses
+    unmapped = '{16'hE003, 16'hF000, 16'hA000, 16'hC000, {3'd0, 13'h0100}, {3'd1, 13'h0200},
+                 {3'd2, 13'h1006}, {3'd3, 13'h1008}, {3'd4, 13'h0200}, {3'd4, 13'h1003}, {3'd4, 13'h0600}};
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], 32'h1234_5678);
+      register_check(unmapped[i]);
+    end
+
+    // read and write registers
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        address = bank_address(77 + 128 * bank, bank, half);
+        value   = mix(64'(bank * 2 + half));
+        if (bank == 2 && half == 1) value[31:30] = 2'b00;
+        register_write(address, value[31:0]);
+        register_check(address);
+      end
+    end
+    for (int half = 0; half < 2; half++) begin
+      address = {3'd4, 4'd0, 8'd201, 1'(half)};
+      register_write(address, 32'h00C0_FFEE + 32'(half));
+      register_check(address);
+    end
+    for (int w = 0; w < 4; w++) begin
+      address = {3'd4, 2'b01, 9'd451, 2'(w)};
+      register_write(address, 32'h1357_9BDF ^ 32'(w << 8));
+      register_check(address);
+    end
+    for (int step = 0; step < 4; step++) begin
+      address = {3'd4, 4'd0, 2'(step), 6'(step * 9), 1'b0};
+      register_write(address, shape_word(2'(step), 6'(step * 9)));
+      register_check(address);
+    end
+
+    // one overrun, with every channel idle
+    feed_words(64, 164);
+    feed_words(64, 9);
+    feed_words(1, 9);
+    wait_until(last_block_start + BLOCK_CYCLES + 400);
+    feed_words(63, 9);
+    drain();
+    for (int k = 0; k < 4; k++) register_check({3'(k), 13'h1004});
+    register_check(16'hE002);
+    ring_send(32'h1800_0000, 32'h0000_0000, 1'b1);
+    repeat (6) @(posedge clk_ring);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+  longint watchdog_cycles;
+
+  initial begin
+    errors              = 0;
+    cycle               = 0;
+    ring_cycle          = 0;
+    seed                = 7;
+    drops_allowed       = 1'b0;
+    meas_ready_mode     = 0;
+    chip_ready_mode     = 0;
+    sample_mode         = 0;
+    words_fed           = 0;
+    update_id           = 0;
+    ring_tag            = 0;
+    ring_have_header    = 1'b0;
+    forward_latency_max = 0;
+    core_in_reset       = 1'b1;
+    ring_in_reset       = 1'b1;
+    reset_assert_cycle  = 0;
+    cmd_ready_previous  = 1'b0;
+    fill_ready_previous = 1'b0;
+    meas_ready_history  = '0;
+    chip_ready_history  = '0;
+    smp_in_valid        = 1'b0;
+    smp_in_data         = '0;
+    meas_ready          = 1'b0;
+    cmd_valid           = 1'b0;
+    cmd_data            = '0;
+    chip_req_ready      = 1'b0;
+    chip_fill_valid     = 1'b0;
+    chip_fill_channel   = '0;
+    chip_fill_half      = 1'b0;
+    chip_fill_data      = '0;
+    ring_in_valid       = 1'b0;
+    ring_in_data        = '0;
+    scan_en             = 1'b0;
+    test_mode           = 1'b0;
+    scan_in             = '0;
+    rst_core_n          = 1'b0;
+    rst_ring_n          = 1'b0;
+    shape               = '0;
+    for (int c = 0; c < 512; c++) begin
+      lane_state[c]  = '0;
+      fill_lap[c][0] = 0;
+      fill_lap[c][1] = 0;
+    end
+    model_reset();
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+
+    case (test_name)
+      "workload":     watchdog_cycles = 120_000;
+      "integrations": watchdog_cycles = 200_000;
+      default:        watchdog_cycles = 160_000;
+    endcase
+
+    bring_up();
+    case (test_name)
+      "workload":     run_workload();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "backpressure": run_backpressure();
+      "refill":       run_refill();
+      "integrations": run_integrations();
+      "commands":     run_commands();
+      "registers":    run_registers();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+    reconcile_drops();
+    for (int c = 0; c < 512; c++) begin
+      if (requests_expected[c].size() > 0) fail($sformatf("channel %0d refill request never came", c));
+      if (requests_seen[c].size() > 0) fail($sformatf("channel %0d unexpected refill request", c));
+    end
+    $display("run %s: %0d cycles, %0d records", test_name, cycle, records_kept);
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    while (cycle < watchdog_cycles) @(posedge clk_core);
+    fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+endmodule
