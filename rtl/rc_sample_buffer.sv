@@ -197,8 +197,18 @@ module rc_sample_buffer (
     end
   end
 
+  // The upper pair is kept from the read cycle, because a write in the gap
+  // cycle changes the macro's output register.
+  logic [15:0] upper_pair;
+
   always_ff @(posedge clk) begin
-    sample_pair <= read_delay[1] ? read_data[15:0] : read_data[31:16];
+    if (read_delay[1]) begin
+      upper_pair <= read_data[31:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_pair <= read_delay[1] ? read_data[15:0] : upper_pair;
   end
 
   // --------------------------------------------------------------------------
