@@ -475,7 +475,7 @@ module rc_cluster
     );
   end
 
-  lanes_in_step: assert property (@(posedge clk_core) disable iff (!reset_n)
+  lanes_in_step: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     (done == '0) || (done == '1));
 
 endmodule

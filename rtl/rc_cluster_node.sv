@@ -85,7 +85,7 @@ module rc_cluster_node
     end
   end
 
-  no_command_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_command_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(cmd_valid && !command_pop && (count == COUNT_BITS'(CLUSTER_CMD_DEPTH))));
 
   // --------------------------------------------------------------------------
@@ -186,7 +186,7 @@ module rc_cluster_node
     end
   end
 
-  one_packet: assert property (@(posedge clk) disable iff (!rst_n)
+  one_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(holding && reg_in_valid));
 
 endmodule

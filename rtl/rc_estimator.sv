@@ -621,7 +621,7 @@ module rc_estimator (
 
   // an iteration writes its state back 11 cycles after reading it, within the
   // 12 allowed
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state_write |-> $past(state_read && tag_kind[5] == PASS_ITERATION, 11) &&
                     $past(state_channel, 11) == state_channel);
 

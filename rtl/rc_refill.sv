@@ -148,7 +148,7 @@ module rc_refill
   end
 
   // The top holds a credit for every word it sends.
-  no_fill_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_fill_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(chip_fill_valid && !fill_pop && (fill_count == CLUSTER_FILL_DEPTH[$clog2(CLUSTER_FILL_DEPTH):0])));
 
 endmodule
