@@ -11,7 +11,8 @@ with the fix that the specification now carries and the test or run that
 covers it. Rows R1 to R9 come from the first review of the architecture and
 rows S1 to S6 from the second. Rows T1 to T8 were found while the floorplan,
 clock, power and timing sections of the plan were derived. Their fixes are
-proposed and are not yet in the specification unless the row says so.
+in the specification and the design unless the row says that they are
+proposed only.
 
 Severity is high where the design gives wrong results or cannot be built,
 medium where a target or a stated rate is missed, and low where a limit is
@@ -20,8 +21,8 @@ broken by a small margin or an outcome is left unstated.
 2. Findings
 ===========
 
-The table below lists the findings. The tests named are planned. None of
-them has run yet.
+The table below lists the findings. The last column names the test or run
+that covers each, and says where that has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -174,19 +175,20 @@ them has run yet.
        the shapes of L1C data and L1C pilot, cannot be written, and L1C
        channels read a table that nothing cleared.
      - high
-     - Proposed: address ``a`` at ``[8:1]`` (``0_000a_aaaa_aaah``), which
-       stays clear of the estimator state at ``[11]`` = 1.
-     - Bench run with a shape table for each signal type.
+     - Address ``a`` at ``[8:1]`` (``0_000a_aaaa_aaah``), which stays clear
+       of the estimator state at ``[11]`` = 1.
+     - Bench runs ``registers`` and ``commands``, which write and read the
+       whole table.
    * - T2
      - With both complex products at three stages and the interpolation at
        two (in one stage it met the clock with 13 ps to spare in synthesis),
        an estimator iteration takes 2 + 2 + 2 + 3 + 3 + 1 = 13 cycles,
        against the limit of 12.
      - medium
-     - Each product with its subtraction and saturation takes two stages (in
-       one it met the clock with 2 ps to spare), which gives 11 cycles (plan,
-       section 10.6).
-     - Estimator loop check.
+     - Operand registers ahead of each product let the products take three
+       stages and still give 11 cycles (plan, section 10.6).
+     - Estimator loop check (11 cycles measured) and the assertion in the
+       estimator.
    * - T3
      - With a separate bus for each cluster, the cut between ``u_cluster1``
        and ``u_engine`` carries 332 east-west signals in the north channel and
@@ -194,9 +196,10 @@ them has run yet.
        11.88 um. The router has no other way east, since M7 over the
        partitions is vertical.
      - medium
-     - One dump bus and one fill bus for each side, one command bus, and the
-       west sample branch taken from stage 1, which give 203 and 264 (plan,
-       section 7.3).
+     - Proposed only: one dump bus and one fill bus for each side, one
+       command bus, and the west sample branch taken from stage 1, which give
+       203 and 264 (plan, section 7.3). The top's RTL still has a bus for each
+       cluster, and the top is judged by its routing.
      - Top routing in CI, which fails on an unrouted net or a router DRC
        violation.
    * - T4
@@ -204,7 +207,7 @@ them has run yet.
        12.15 um, over the limit of 12 um.
      - low
      - Channels of 44 rows (11.88 um) and a die of 233.55 um.
-     - Channel width check.
+     - Channel width check and the floorplan check in CI.
    * - T5
      - Channel 7 requests half B, and software then gives the channel a new
        satellite with SETUP and two CHIPS commands, which clear the pending
@@ -213,12 +216,12 @@ them has run yet.
        flag is set. A fill for a request made before a core reset does the
        same.
      - medium
-     - Proposed: SETUP clears both pending flags of its channel, and the
-       refill unit drops a fill for a half that is not pending. The chip's
+     - Proposed only, not built: SETUP clears both pending flags of its
+       channel, and the refill unit drops a fill for a half that is not
+       pending. The chip's
        refill source answers the requests of a channel in order and drops
        those made before it gives the channel a new satellite.
-     - Bench run that gives a channel a new satellite with a refill
-       outstanding.
+     - None yet. The case is open and listed.
    * - T6
      - In the workload with all channels at 4 iterations, 16 records arrive
        in 320 cycles. An estimator with one record at a time spends 44
@@ -226,8 +229,8 @@ them has run yet.
        granting and the lanes drop records.
      - medium
      - The estimator holds up to 4 records at once (plan, section 10.7).
-     - Workload run with 4 iterations, whose figure counts only records that
-       arrive.
+     - Engine unit runs: a full block of 512 records with 4 iterations
+       passes without a drop, at 19.2 cycles a record.
    * - T7
      - A ring write to the shape table meets estimator reads on the same
        single-port macro, and the interface specification gives no outcome. A
@@ -244,8 +247,7 @@ them has run yet.
        passes from a ring register into a core register misses hold by about
        that much.
      - low
-     - The ring registers close their chain, and shift crosses from
-       ``clk_core`` to ``clk_ring`` only. Otherwise the one crossing needs
-       about 300 ps of delay.
+     - The ring registers close chain 15 behind a lockup latch, so shift
+       crosses from ``clk_core`` to ``clk_ring`` only.
      - Flat timing in ``shift`` at the fast corner, and the scan shift
        simulation.
