@@ -196,10 +196,10 @@ that covers each, and says where that has not run yet.
        11.88 um. The router has no other way east, since M7 over the
        partitions is vertical.
      - medium
-     - Proposed only: one dump bus and one fill bus for each side, one
-       command bus, and the west sample branch taken from stage 1, which give
-       203 and 264 (plan, section 7.3). The top's RTL still has a bus for each
-       cluster, and the top is judged by its routing.
+     - One dump bus for each side, selected by the sending cluster's valid
+       beside the pair, one fill bus and one command bus for all partitions
+       (plan, section 7.3). The west sample branch still leaves the trunk at
+       stage 2, in the south channel.
      - Top routing in CI, which fails on an unrouted net or a router DRC
        violation.
    * - T4

@@ -22,7 +22,7 @@ module rc_dump_merge
 
   logic [3:0]        request_q;
   logic [3:0]        valid_q;
-  logic [3:0][127:0] data_q;
+  logic [1:0][127:0] data_q;
   logic              credit_q;
 
   logic [2:0]        credits;
@@ -53,8 +53,12 @@ module rc_dump_merge
     end
   end
 
+  // One bus for each side of the engine. Only the granted cluster sends, so
+  // its valid selects between the pair, and the channel beside the engine
+  // carries one record bus a side instead of two.
   always_ff @(posedge clk_core) begin
-    data_q <= cluster_data;
+    data_q[0] <= cluster_valid[0] ? cluster_data[0] : cluster_data[1];
+    data_q[1] <= cluster_valid[3] ? cluster_data[3] : cluster_data[2];
   end
 
   // --------------------------------------------------------------------------
@@ -113,7 +117,7 @@ module rc_dump_merge
   end
 
   always_ff @(posedge clk_core) begin
-    engine_data <= data_q[owner];
+    engine_data <= data_q[owner[1]];
   end
 
 endmodule
