@@ -51,7 +51,8 @@ read_sdc -read_dir /opt/signoff $env(SDC)
 # Build and reports
 # -----------------------------------------------------------------------------
 set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out/1_synth_stages
 
 report_results             > $out/reports/synth_results.rpt
 report_estimate            > $out/reports/synth_estimate.rpt

@@ -26,6 +26,9 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) 2> $(1)
 # -----------------------------------------------------------------------------
 PNR := laypnr -exit -no_splash -threads $(THREADS)
 
+# Steps of the layout tool's own, which the flow's stages call by name
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # pnr_run: $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -log $(2) $(1) > /dev/null
 
@@ -34,3 +37,19 @@ pnr_run = $(PNR) -log $(2) $(1) > /dev/null
 # -----------------------------------------------------------------------------
 SIM   := poppy
 EQUIV := eqcheck
+
+# equiv_run: $(call equiv_run,NETLIST,FOLDER)
+# A check without an answer within the budget fails. The cluster, the
+# largest level, took 30 s and 1.4 GB.
+EQUIV_WALL_S    := 1800
+EQUIV_MEMORY_GB := 16
+equiv_run = env SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	EQUIV_MEMORY_GB=$(EQUIV_MEMORY_GB) tclsh tools/equiv.tcl $(1) $(2)
+
+# sim_run: $(call sim_run,FILE_LIST,TOP)
+# Four-state run from all X, without two-state randomization.
+sim_run = $(SIM) sim -f $(1) --top $(2)
+
+# sim_netlist_run: $(call sim_netlist_run,FILE_LIST,TOP)
+# The same for a gate-level netlist, without the cells' specify blocks.
+sim_netlist_run = $(SIM) sim -nospecify -f $(1) --top $(2)
