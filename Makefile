@@ -23,6 +23,10 @@ MACROS_rhone_corr  :=
 
 PARTITIONS_rhone_corr := rc_cluster rc_engine
 
+CLOCKS_rc_cluster  := clk_core
+CLOCKS_rc_engine   := clk_core
+CLOCKS_rhone_corr  := clk_core clk_ring
+
 # SLVT cells that synthesis and repair may not use, to hold the SLVT share of
 # each level at or below 35%.
 SLVT_BARRED_rc_cluster  :=
@@ -31,9 +35,12 @@ SLVT_BARRED_rhone_corr  :=
 
 MACROS      := $(MACROS_$(LEVEL))
 PARTITIONS  := $(PARTITIONS_$(LEVEL))
-PARTITION_VIEWS := $(foreach p,$(PARTITIONS),build/$(p)_r$(REV)/7_placed.lef build/$(p)_r$(REV)/7_placed.lib)
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)_r$(REV)/11_final,.lef .lib _fast.lib _typical.lib))
+PARTITION_GDS   := $(foreach p,$(PARTITIONS),build/$(p)_r$(REV)/11_final.gds)
 
-export LEVEL REV OUT SDC VIEWS_SDC THREADS MACROS PARTITIONS RTL_FILES
+CLOCKS      := $(CLOCKS_$(LEVEL))
+
+export LEVEL REV OUT SDC VIEWS_SDC THREADS MACROS PARTITIONS RTL_FILES CLOCKS
 export BLACK_BOXES := $(PARTITIONS)
 export SLVT_BARRED := $(SLVT_BARRED_$(LEVEL))
 
@@ -48,9 +55,11 @@ stamp = mkdir -p $(@D)/reports; \
 	{ echo '$(2)'; md5sum $(1); } | md5sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC)
+FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan pdn scan global stitch place picture partitions clean FORCE
+.PHONY: cts groute route final views gds
+.PHONY: equiv test-equiv
 .DELETE_ON_ERROR:
 all: place
 
@@ -62,6 +71,12 @@ global:    $(OUT)/5_global.odb
 stitch:    $(OUT)/6_stitched.odb
 place:     $(OUT)/7_placed.def $(if $(PARTITIONS),,$(OUT)/7_placed.lef)
 picture:   $(OUT)/7_placed.png
+cts:       $(OUT)/8_cts.odb
+groute:    $(OUT)/9_groute.odb
+route:     $(OUT)/10_route.odb
+final:     $(OUT)/11_final.odb $(if $(PARTITIONS),,views)
+views:     $(OUT)/11_final.lef
+gds:       place final $(OUT)/11_final.gds
 
 # -----------------------------------------------------------------------------
 # 1 Synthesis
@@ -75,12 +90,14 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.stamp
 # -----------------------------------------------------------------------------
 # 2 to 7 Layout through detailed placement
 # -----------------------------------------------------------------------------
+# The top is laid out against the routed partitions' views and streamed with
+# their GDS, so each partition is built to its GDS first.
 ifneq ($(PARTITIONS),)
 partitions:
-	$(foreach p,$(PARTITIONS),$(MAKE) place LEVEL=$(p) REV=$(REV) \
+	$(foreach p,$(PARTITIONS),$(MAKE) gds LEVEL=$(p) REV=$(REV) \
 	    SDC=$(subst $(LEVEL),$(p),$(SDC)) VIEWS_SDC=$(subst $(LEVEL),$(p),$(VIEWS_SDC)) &&) true
 
-$(PARTITION_VIEWS): partitions ;
+$(PARTITION_VIEWS) $(PARTITION_GDS): partitions ;
 endif
 
 $(OUT)/2_floorplan.stamp: $(OUT)/1_synth.v $(PARTITION_VIEWS) FORCE
@@ -127,6 +144,87 @@ $(OUT)/7_placed.lef $(OUT)/7_placed.lib &: $(OUT)/7_views.stamp
 	$(call pnr_run,flow/abstract.tcl,$(OUT)/7_views.log)
 
 # -----------------------------------------------------------------------------
+# 8 to 11 Clock tree, routing and final
+# -----------------------------------------------------------------------------
+$(OUT)/8_cts.stamp: $(OUT)/7_placed.odb FORCE
+	@$(call stamp,$(OUT)/7_placed.odb $(FLOW_COMMON) flow/cts.tcl,)
+
+$(OUT)/8_cts.odb: $(OUT)/8_cts.stamp
+	$(call pnr_run,flow/cts.tcl,$(OUT)/8_cts.log)
+
+$(OUT)/9_groute.stamp: $(OUT)/8_cts.odb FORCE
+	@$(call stamp,$(OUT)/8_cts.odb $(FLOW_COMMON) flow/global_route.tcl,)
+
+$(OUT)/9_groute.odb: $(OUT)/9_groute.stamp
+	$(call pnr_run,flow/global_route.tcl,$(OUT)/9_groute.log)
+
+$(OUT)/10_route.stamp: $(OUT)/9_groute.odb FORCE
+	@$(call stamp,$(OUT)/9_groute.odb $(FLOW_COMMON) flow/detail_route.tcl,)
+
+$(OUT)/10_route.odb: $(OUT)/10_route.stamp
+	$(call pnr_run,flow/detail_route.tcl,$(OUT)/10_route.log)
+
+$(OUT)/11_final.stamp: $(OUT)/10_route.odb FORCE
+	@$(call stamp,$(OUT)/10_route.odb $(FLOW_COMMON) flow/final.tcl,)
+
+$(OUT)/11_final.odb $(OUT)/11_final.def $(OUT)/11_final.v $(OUT)/11_final.spef &: $(OUT)/11_final.stamp
+	$(call pnr_run,flow/final.tcl,$(OUT)/11_final.log)
+
+# Partition views for the top: abstract and one timing model a corner, each
+# corner in a session of its own
+$(OUT)/11_views.stamp: $(OUT)/11_final.odb FORCE
+	@$(call stamp,$(OUT)/11_final.odb $(OUT)/11_final.spef $(FLOW_COMMON) $(VIEWS_SDC) flow/views.tcl,)
+
+$(OUT)/11_final.lef $(OUT)/11_final.lib $(OUT)/11_final_fast.lib $(OUT)/11_final_typical.lib &: $(OUT)/11_views.stamp
+	$(foreach corner,slow fast typical,\
+	    VIEW_CORNER=$(corner) $(call pnr_run,flow/views.tcl,$(OUT)/11_views_$(corner).log) &&) true
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The kit draws no fakeram macro, so those cells stay empty in the stream.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef) \
+	$(foreach p,$(PARTITIONS),$(OUT)/views/$(p).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(PARTITION_GDS)
+
+$(OUT)/11_gds.stamp: $(OUT)/11_final.def $(PARTITION_GDS) FORCE
+	@$(call stamp,$(OUT)/11_final.def $(PARTITION_GDS) flow/merge_gds.py,)
+
+$(OUT)/11_final.gds: $(OUT)/11_gds.stamp
+	python3 flow/merge_gds.py --def $(OUT)/11_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty 'fakeram*' --out $@ > $(OUT)/11_gds.log
+
+# -----------------------------------------------------------------------------
+# Equivalence with the RTL
+# -----------------------------------------------------------------------------
+# STAGE names the stage whose netlist is checked. The top is checked with its
+# partitions as black boxes, and each partition at its own level.
+STAGE ?= 7_placed
+
+$(OUT)/%.v: $(OUT)/%.odb flow/netlist.tcl
+	env STAGE=$* $(call pnr_run,flow/netlist.tcl,$(OUT)/$*_netlist.log)
+
+equiv: $(OUT)/1_synth.v $(OUT)/$(STAGE).v
+	$(call equiv_run,$(OUT)/$(STAGE).v,$(OUT)/equiv_$(STAGE))
+
+# The case turns one AND gate of the netlist into an OR gate, so the check
+# must end with a difference (exit 1), not a pass and not a refusal.
+test-equiv: $(OUT)/1_synth.v $(OUT)/$(STAGE).v
+	mkdir -p $(OUT)/equiv_case
+	tclsh tests/cases/make_bad_netlist.tcl $(OUT)/$(STAGE).v $(OUT)/equiv_case/bad.v
+	$(call equiv_run,$(OUT)/equiv_case/bad.v,$(OUT)/equiv_case/check) \
+		> $(OUT)/equiv_case/result.log; \
+	status=$$?; \
+	cat $(OUT)/equiv_case/result.log; \
+	test $$status -eq 1 \
+		&& grep -q '^equiv $(LEVEL): FAIL, exit 1 ' $(OUT)/equiv_case/result.log \
+		&& echo "equivalence check fails the bad netlist as it should"
+
+# -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
 $(OUT)/7_placed.png: $(OUT)/7_placed.def flow/picture.tcl
@@ -136,3 +234,9 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Checks and continuous integration
+# -----------------------------------------------------------------------------
+include checks.mk
+include ci.mk

@@ -33,6 +33,7 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-signoff
 	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory ci-equiv
 	@$(MAKE) --no-print-directory ci-early
 	@$(MAKE) --no-print-directory ci-floorplan
 	@echo "----------------------------------------------------------------"
@@ -50,12 +51,23 @@ ci-signoff:
 		$(call ci_step,signoff-$(level),\
 			signoff run signoff/$(level).toml --only lock$(comma)design$(comma)bench --out build/signoff-ci-$(level));)
 
-# Full-size layout through detailed placement, partitions first
+# Full-size layout through detailed routing, partitions first. The top is
+# laid out against the routed partitions, which are built to their GDS.
 ci-flow:
 	@mkdir -p $(CI_OUT)
 	@$(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),\
 		$(call ci_step,flow-$(level)-r$(rev),\
-			$(MAKE) --no-print-directory place LEVEL=$(level) REV=$(rev));))
+			$(MAKE) --no-print-directory route LEVEL=$(level) REV=$(rev));))
+
+# Last netlist of each level against the RTL, and the check on its bad case
+.PHONY: ci-equiv
+ci-equiv:
+	@mkdir -p $(CI_OUT)
+	@$(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),\
+		$(call ci_step,equiv-$(level)-r$(rev),\
+			$(MAKE) --no-print-directory equiv LEVEL=$(level) REV=$(rev));))
+	@$(call ci_step,equiv-check-test,\
+		$(MAKE) --no-print-directory test-equiv LEVEL=rhone_corr REV=1)
 
 # Constraints and taps on each placed layout
 ci-early:

@@ -6,14 +6,15 @@
 # Accumulator banks
 # -----------------------------------------------------------------------------
 # Two columns of two at the west and east edges, one bank beside each lane.
-# The west column is mirrored so that every bank's pins face the lanes.
+# The west column is mirrored so that every bank's pins face the lanes, and
+# the two banks of a column stand a stack gap apart for pin access.
 set banks [macros_of fakeram7_64x256]
 lassign [master_size fakeram7_64x256] bank_width bank_height
 set east_x [expr {$die_width - $bank_width}]
 
 foreach name $banks index {0 1 2 3} {
     set column [expr {$index / 2}]
-    set y [expr {$column_y + ($index % 2) * $bank_height}]
+    set y [expr {$column_y + ($index % 2) * ($bank_height + $stack_gap)}]
     if {$column == 0} {
         place_macro -macro_name $name -location [list 0 $y] -orientation MY
     } else {

@@ -6,7 +6,9 @@
 # History and state columns
 # -----------------------------------------------------------------------------
 # Three columns of two on the south edge of the core: the west one mirrored
-# to face in, the middle and east ones facing west.
+# to face in, the middle and east ones facing west. Abutted, the upper
+# macro's lowest pin lay too close to the lower one's top obstruction for
+# the router, so the two stand a stack gap apart.
 set memories [macros_of fakeram_256x128]
 lassign [master_size fakeram_256x128] memory_width memory_height
 set column_x [list 0 $middle_x [expr {$die_width - $memory_width}]]
@@ -14,7 +16,7 @@ set column_orient {MY R0 R0}
 
 foreach name $memories index {0 1 2 3 4 5} {
     set column [expr {$index / 2}]
-    set y [expr {$row_height + ($index % 2) * $memory_height}]
+    set y [expr {$row_height + ($index % 2) * ($memory_height + $stack_gap)}]
     place_macro -macro_name $name -location [list [lindex $column_x $column] $y] \
         -orientation [lindex $column_orient $column]
     pin_channel $name

@@ -30,13 +30,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # -----------------------------------------------------------------------------
 # Top mesh
 # -----------------------------------------------------------------------------
-# M8 and M9 carry the mesh, with each rail's straps on the 50 um bump pitch.
-# The via pitches keep V6 and V8 cuts at the deck's spacing.
+# M8 and M9 carry the mesh. The rails alternate every 5 um, so that each
+# rail's bumps on a 50 um array land on straps of their own. The via pitches
+# keep V6 and V8 cuts at the deck's spacing.
 if {[llength $::env(PARTITIONS)]} {
-    set half_pitch [expr {$bump_pitch / 2.0}]
+    set mesh_spacing [expr {$mesh_pitch / 2.0 - 1.6}]
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $bump_pitch -offset $half_pitch
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $bump_pitch -offset $half_pitch
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.2
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.2
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -5,14 +5,16 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Rows of 0.27 um and sites of 0.054 um. The second revision gives up the
-# northernmost 52 rows (14.04 um) and keeps the origin. It grows 2.6 um to the
-# east to stay under 66%: the first placement held 16,825 um2 of cells and
-# macros, which is 67.1% of 128.0 by 195.75 um.
-set die_sites       [expr {$revision == 1 ? 2371 : 2420}]
+# Rows of 0.27 um and sites of 0.054 um. The width follows from the placed
+# area at RTL freeze, 16,780 um2 of cells, taps and macros, and about 650 um2
+# more for the clock tree and the hold buffers at the SRAM inputs: 17,430 um2
+# is 58.2% of a core of 775 rows by 143.1 um. The second revision keeps the
+# width and the origin and gives up the northernmost 52 rows (14.04 um).
+set die_sites       2650
 set die_rows        [expr {$revision == 1 ? 777 : 725}]
 
 set macro_halo      2.16
+set stack_gap       1.08
 set pin_channel     5.4
 
 # South band: sample buffer and state banks, bottom edge at 60 rows
@@ -25,10 +27,12 @@ set column_y        63.72
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-# M5 straps at half the kit's pitch: the drop lies mostly in the M1 and M2
-# rails between straps, and each halving of the pitch about halved it.
-set m5_pitch        2.7
-set m6_pitch        5.4
+# M5 straps at 1.35 um, against the kit's 2.16 um, since the drop lies mostly
+# in the M1 and M2 rails between straps. With M6 at 5.4 um the dump buffer
+# under the north pins still dropped 3.9 mV (0.63%) at the default activity,
+# and M6 had two thirds of its tracks free.
+set m5_pitch        1.35
+set m6_pitch        2.7
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -45,8 +49,24 @@ set pin_groups {
 }
 
 # -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+# Skew bound of the clock-tree specification, and the repair margins in ps.
+# Every input port path needs hold delay, since its 0 ps minimum counts from
+# the mean clock arrival with 5% OCV on both clock paths. Each picosecond of
+# hold margin there costs about three of setup at the slow corner, where a
+# 10 ps margin left the port paths 5 ps short, so the margin covers only the
+# flat timing of the hierarchy.
+set clock_skew      30
+set setup_margin    10
+set hold_margin     5
+
+# -----------------------------------------------------------------------------
 # Placement and routing
 # -----------------------------------------------------------------------------
+set place_spread      0
 set place_density   0.62
 set scan_chains     8
 set signal_layers   M2-M6
+set clock_layers    M3-M6
+set route_reserve   {M2-M6 0.25}

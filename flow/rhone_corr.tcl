@@ -5,43 +5,66 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# 702 um by 234 um. The partitions stand 45 rows (12.15 um) above the south
-# edge, and the north channel is 45 rows in both revisions.
-set die_sites       13000
-set die_rows        [expr {$revision == 1 ? 867 : 815}]
+# Four clusters of 2,650 sites and the engine of 2,250 stand in one row with
+# gaps and end margins of 222 sites (11.988 um), 14,182 sites (765.83 um) in
+# all. The north and south channels are 44 rows (11.88 um), so the die is 865
+# rows high in the first revision and 813 in the second.
+set die_sites       14182
+set die_rows        [expr {$revision == 1 ? 865 : 813}]
 
-# Edge gap: (702 - 4 x 128.034 - 121.5 - 4 x 11.988) / 2 in the first
-# revision, and (702 - 4 x 130.68 - 117.018 - 4 x 11.988) / 2 in the second.
-set partition_y     12.15
-set edge_gap        [expr {$revision == 1 ? 10.206 : 7.155}]
+set partition_y     11.88
+set edge_gap        11.988
 set partition_gap   11.988
 set macro_halo      0.54
 
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-# West and east pins lie below 176 um, 80% of the second revision's height.
+# West and east pins lie below 175 um, 80% of the second revision's height.
+# The north links stand over the engine (322.2 um to 443.7 um), each above
+# the engine's own pins, and the clocks at the middle of the south edge.
 set pin_groups {
     left     20.0 170.0  M4  {smp_in_valid smp_in_data*}
     right    20.0 170.0  M4  {smp_out_valid smp_out_data*}
     bottom  100.0 150.0  M5  {scan_in* scan_out* scan_en test_mode}
     bottom  170.0 240.0  M5  {ring_in_* ring_out_*}
-    bottom  340.0 362.0  M5  {clk_core clk_ring rst_core_n rst_ring_n}
-    bottom  460.0 540.0  M5  {chip_req_* chip_fill_*}
-    top     290.0 350.0  M5  {cmd_*}
-    top     352.0 412.0  M5  {meas_*}
+    bottom  372.0 394.0  M5  {clk_core clk_ring rst_core_n rst_ring_n}
+    bottom  480.0 560.0  M5  {chip_req_* chip_fill_*}
+    top     326.0 345.0  M5  {cmd_*}
+    top     394.0 440.0  M5  {meas_*}
 }
 
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
+# M8 and M9 straps of each rail every 10 um: at the 50 um bump pitch alone
+# the channels lay up to 50 um of thin M9 from a bump and dropped 2.5%. M5
+# keeps 2.7 um, since at 1.35 um the router left 622 spacing faults against
+# the straps in the south channel, where the pins stand on M5.
 set m5_pitch        2.7
 set m6_pitch        5.4
-set bump_pitch      50.0
+set mesh_pitch      10.0
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+# Skew bound of the clock-tree specification, and the repair margins in ps
+set clock_skew      30
+set setup_margin    10
+set hold_margin     10
 
 # -----------------------------------------------------------------------------
 # Placement and routing
 # -----------------------------------------------------------------------------
+# The north channel over the engine asks for more east-west tracks than it
+# has, so global placement inflates cells where routes crowd.
+set place_spread      1
 set place_density   0.55
 set scan_chains     16
 set signal_layers   M2-M7
+set clock_layers    M3-M7
+# With a quarter of every layer held back the north channel overflowed by
+# 26,000 tracks, and with a tenth by 6,000. Once the dump streams merged on
+# each side of the engine, a tenth left 156 tracks over on edges that all
+# had free tracks, so a twentieth is held back.
+set route_reserve   {M2-M7 0.05}

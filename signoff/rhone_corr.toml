@@ -94,43 +94,146 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Chain 15 changes clock twice: from the core flops to the ring node's flops
+# and back to the partitions' chains. A DLLx1 lockup latch after the last flop
+# of each clock holds its bit through the high phase of that clock, so the
+# first flop on the other clock cannot take the next bit in the same shift.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where scan chain 15 changes between clk_core and clk_ring, added with the chains after global placement"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-# Bumps stand on a 50 um array over each rail's M9 straps (VSS at x = 25 um,
-# VDD at x = 28.6 um, then every 50 um), at heights that both revisions have.
+# Each rail has its bumps on a 50 um array, VDD from (29.2, 25) um and VSS
+# from (54.2, 50) um, each centred on an M9 strap of its rail and at heights
+# that both revisions have. A bump of 16 um feeds its strap along its whole
+# width, so it stands here as five points 4 um apart.
 [power]
 sources.VDD = [
-    ["M9",   28.6,  25.0], ["M9",   28.6,  75.0], ["M9",   28.6, 125.0], ["M9",   28.6, 175.0],
-    ["M9",   78.6,  25.0], ["M9",   78.6,  75.0], ["M9",   78.6, 125.0], ["M9",   78.6, 175.0],
-    ["M9",  128.6,  25.0], ["M9",  128.6,  75.0], ["M9",  128.6, 125.0], ["M9",  128.6, 175.0],
-    ["M9",  178.6,  25.0], ["M9",  178.6,  75.0], ["M9",  178.6, 125.0], ["M9",  178.6, 175.0],
-    ["M9",  228.6,  25.0], ["M9",  228.6,  75.0], ["M9",  228.6, 125.0], ["M9",  228.6, 175.0],
-    ["M9",  278.6,  25.0], ["M9",  278.6,  75.0], ["M9",  278.6, 125.0], ["M9",  278.6, 175.0],
-    ["M9",  328.6,  25.0], ["M9",  328.6,  75.0], ["M9",  328.6, 125.0], ["M9",  328.6, 175.0],
-    ["M9",  378.6,  25.0], ["M9",  378.6,  75.0], ["M9",  378.6, 125.0], ["M9",  378.6, 175.0],
-    ["M9",  428.6,  25.0], ["M9",  428.6,  75.0], ["M9",  428.6, 125.0], ["M9",  428.6, 175.0],
-    ["M9",  478.6,  25.0], ["M9",  478.6,  75.0], ["M9",  478.6, 125.0], ["M9",  478.6, 175.0],
-    ["M9",  528.6,  25.0], ["M9",  528.6,  75.0], ["M9",  528.6, 125.0], ["M9",  528.6, 175.0],
-    ["M9",  578.6,  25.0], ["M9",  578.6,  75.0], ["M9",  578.6, 125.0], ["M9",  578.6, 175.0],
-    ["M9",  628.6,  25.0], ["M9",  628.6,  75.0], ["M9",  628.6, 125.0], ["M9",  628.6, 175.0],
-    ["M9",  678.6,  25.0], ["M9",  678.6,  75.0], ["M9",  678.6, 125.0], ["M9",  678.6, 175.0],
+    ["M9",   29.2,  17.0], ["M9",   29.2,  21.0], ["M9",   29.2,  25.0], ["M9",   29.2,  29.0], ["M9",   29.2,  33.0],
+    ["M9",   29.2,  67.0], ["M9",   29.2,  71.0], ["M9",   29.2,  75.0], ["M9",   29.2,  79.0], ["M9",   29.2,  83.0],
+    ["M9",   29.2, 117.0], ["M9",   29.2, 121.0], ["M9",   29.2, 125.0], ["M9",   29.2, 129.0], ["M9",   29.2, 133.0],
+    ["M9",   29.2, 167.0], ["M9",   29.2, 171.0], ["M9",   29.2, 175.0], ["M9",   29.2, 179.0], ["M9",   29.2, 183.0],
+    ["M9",   79.2,  17.0], ["M9",   79.2,  21.0], ["M9",   79.2,  25.0], ["M9",   79.2,  29.0], ["M9",   79.2,  33.0],
+    ["M9",   79.2,  67.0], ["M9",   79.2,  71.0], ["M9",   79.2,  75.0], ["M9",   79.2,  79.0], ["M9",   79.2,  83.0],
+    ["M9",   79.2, 117.0], ["M9",   79.2, 121.0], ["M9",   79.2, 125.0], ["M9",   79.2, 129.0], ["M9",   79.2, 133.0],
+    ["M9",   79.2, 167.0], ["M9",   79.2, 171.0], ["M9",   79.2, 175.0], ["M9",   79.2, 179.0], ["M9",   79.2, 183.0],
+    ["M9",  129.2,  17.0], ["M9",  129.2,  21.0], ["M9",  129.2,  25.0], ["M9",  129.2,  29.0], ["M9",  129.2,  33.0],
+    ["M9",  129.2,  67.0], ["M9",  129.2,  71.0], ["M9",  129.2,  75.0], ["M9",  129.2,  79.0], ["M9",  129.2,  83.0],
+    ["M9",  129.2, 117.0], ["M9",  129.2, 121.0], ["M9",  129.2, 125.0], ["M9",  129.2, 129.0], ["M9",  129.2, 133.0],
+    ["M9",  129.2, 167.0], ["M9",  129.2, 171.0], ["M9",  129.2, 175.0], ["M9",  129.2, 179.0], ["M9",  129.2, 183.0],
+    ["M9",  179.2,  17.0], ["M9",  179.2,  21.0], ["M9",  179.2,  25.0], ["M9",  179.2,  29.0], ["M9",  179.2,  33.0],
+    ["M9",  179.2,  67.0], ["M9",  179.2,  71.0], ["M9",  179.2,  75.0], ["M9",  179.2,  79.0], ["M9",  179.2,  83.0],
+    ["M9",  179.2, 117.0], ["M9",  179.2, 121.0], ["M9",  179.2, 125.0], ["M9",  179.2, 129.0], ["M9",  179.2, 133.0],
+    ["M9",  179.2, 167.0], ["M9",  179.2, 171.0], ["M9",  179.2, 175.0], ["M9",  179.2, 179.0], ["M9",  179.2, 183.0],
+    ["M9",  229.2,  17.0], ["M9",  229.2,  21.0], ["M9",  229.2,  25.0], ["M9",  229.2,  29.0], ["M9",  229.2,  33.0],
+    ["M9",  229.2,  67.0], ["M9",  229.2,  71.0], ["M9",  229.2,  75.0], ["M9",  229.2,  79.0], ["M9",  229.2,  83.0],
+    ["M9",  229.2, 117.0], ["M9",  229.2, 121.0], ["M9",  229.2, 125.0], ["M9",  229.2, 129.0], ["M9",  229.2, 133.0],
+    ["M9",  229.2, 167.0], ["M9",  229.2, 171.0], ["M9",  229.2, 175.0], ["M9",  229.2, 179.0], ["M9",  229.2, 183.0],
+    ["M9",  279.2,  17.0], ["M9",  279.2,  21.0], ["M9",  279.2,  25.0], ["M9",  279.2,  29.0], ["M9",  279.2,  33.0],
+    ["M9",  279.2,  67.0], ["M9",  279.2,  71.0], ["M9",  279.2,  75.0], ["M9",  279.2,  79.0], ["M9",  279.2,  83.0],
+    ["M9",  279.2, 117.0], ["M9",  279.2, 121.0], ["M9",  279.2, 125.0], ["M9",  279.2, 129.0], ["M9",  279.2, 133.0],
+    ["M9",  279.2, 167.0], ["M9",  279.2, 171.0], ["M9",  279.2, 175.0], ["M9",  279.2, 179.0], ["M9",  279.2, 183.0],
+    ["M9",  329.2,  17.0], ["M9",  329.2,  21.0], ["M9",  329.2,  25.0], ["M9",  329.2,  29.0], ["M9",  329.2,  33.0],
+    ["M9",  329.2,  67.0], ["M9",  329.2,  71.0], ["M9",  329.2,  75.0], ["M9",  329.2,  79.0], ["M9",  329.2,  83.0],
+    ["M9",  329.2, 117.0], ["M9",  329.2, 121.0], ["M9",  329.2, 125.0], ["M9",  329.2, 129.0], ["M9",  329.2, 133.0],
+    ["M9",  329.2, 167.0], ["M9",  329.2, 171.0], ["M9",  329.2, 175.0], ["M9",  329.2, 179.0], ["M9",  329.2, 183.0],
+    ["M9",  379.2,  17.0], ["M9",  379.2,  21.0], ["M9",  379.2,  25.0], ["M9",  379.2,  29.0], ["M9",  379.2,  33.0],
+    ["M9",  379.2,  67.0], ["M9",  379.2,  71.0], ["M9",  379.2,  75.0], ["M9",  379.2,  79.0], ["M9",  379.2,  83.0],
+    ["M9",  379.2, 117.0], ["M9",  379.2, 121.0], ["M9",  379.2, 125.0], ["M9",  379.2, 129.0], ["M9",  379.2, 133.0],
+    ["M9",  379.2, 167.0], ["M9",  379.2, 171.0], ["M9",  379.2, 175.0], ["M9",  379.2, 179.0], ["M9",  379.2, 183.0],
+    ["M9",  429.2,  17.0], ["M9",  429.2,  21.0], ["M9",  429.2,  25.0], ["M9",  429.2,  29.0], ["M9",  429.2,  33.0],
+    ["M9",  429.2,  67.0], ["M9",  429.2,  71.0], ["M9",  429.2,  75.0], ["M9",  429.2,  79.0], ["M9",  429.2,  83.0],
+    ["M9",  429.2, 117.0], ["M9",  429.2, 121.0], ["M9",  429.2, 125.0], ["M9",  429.2, 129.0], ["M9",  429.2, 133.0],
+    ["M9",  429.2, 167.0], ["M9",  429.2, 171.0], ["M9",  429.2, 175.0], ["M9",  429.2, 179.0], ["M9",  429.2, 183.0],
+    ["M9",  479.2,  17.0], ["M9",  479.2,  21.0], ["M9",  479.2,  25.0], ["M9",  479.2,  29.0], ["M9",  479.2,  33.0],
+    ["M9",  479.2,  67.0], ["M9",  479.2,  71.0], ["M9",  479.2,  75.0], ["M9",  479.2,  79.0], ["M9",  479.2,  83.0],
+    ["M9",  479.2, 117.0], ["M9",  479.2, 121.0], ["M9",  479.2, 125.0], ["M9",  479.2, 129.0], ["M9",  479.2, 133.0],
+    ["M9",  479.2, 167.0], ["M9",  479.2, 171.0], ["M9",  479.2, 175.0], ["M9",  479.2, 179.0], ["M9",  479.2, 183.0],
+    ["M9",  529.2,  17.0], ["M9",  529.2,  21.0], ["M9",  529.2,  25.0], ["M9",  529.2,  29.0], ["M9",  529.2,  33.0],
+    ["M9",  529.2,  67.0], ["M9",  529.2,  71.0], ["M9",  529.2,  75.0], ["M9",  529.2,  79.0], ["M9",  529.2,  83.0],
+    ["M9",  529.2, 117.0], ["M9",  529.2, 121.0], ["M9",  529.2, 125.0], ["M9",  529.2, 129.0], ["M9",  529.2, 133.0],
+    ["M9",  529.2, 167.0], ["M9",  529.2, 171.0], ["M9",  529.2, 175.0], ["M9",  529.2, 179.0], ["M9",  529.2, 183.0],
+    ["M9",  579.2,  17.0], ["M9",  579.2,  21.0], ["M9",  579.2,  25.0], ["M9",  579.2,  29.0], ["M9",  579.2,  33.0],
+    ["M9",  579.2,  67.0], ["M9",  579.2,  71.0], ["M9",  579.2,  75.0], ["M9",  579.2,  79.0], ["M9",  579.2,  83.0],
+    ["M9",  579.2, 117.0], ["M9",  579.2, 121.0], ["M9",  579.2, 125.0], ["M9",  579.2, 129.0], ["M9",  579.2, 133.0],
+    ["M9",  579.2, 167.0], ["M9",  579.2, 171.0], ["M9",  579.2, 175.0], ["M9",  579.2, 179.0], ["M9",  579.2, 183.0],
+    ["M9",  629.2,  17.0], ["M9",  629.2,  21.0], ["M9",  629.2,  25.0], ["M9",  629.2,  29.0], ["M9",  629.2,  33.0],
+    ["M9",  629.2,  67.0], ["M9",  629.2,  71.0], ["M9",  629.2,  75.0], ["M9",  629.2,  79.0], ["M9",  629.2,  83.0],
+    ["M9",  629.2, 117.0], ["M9",  629.2, 121.0], ["M9",  629.2, 125.0], ["M9",  629.2, 129.0], ["M9",  629.2, 133.0],
+    ["M9",  629.2, 167.0], ["M9",  629.2, 171.0], ["M9",  629.2, 175.0], ["M9",  629.2, 179.0], ["M9",  629.2, 183.0],
+    ["M9",  679.2,  17.0], ["M9",  679.2,  21.0], ["M9",  679.2,  25.0], ["M9",  679.2,  29.0], ["M9",  679.2,  33.0],
+    ["M9",  679.2,  67.0], ["M9",  679.2,  71.0], ["M9",  679.2,  75.0], ["M9",  679.2,  79.0], ["M9",  679.2,  83.0],
+    ["M9",  679.2, 117.0], ["M9",  679.2, 121.0], ["M9",  679.2, 125.0], ["M9",  679.2, 129.0], ["M9",  679.2, 133.0],
+    ["M9",  679.2, 167.0], ["M9",  679.2, 171.0], ["M9",  679.2, 175.0], ["M9",  679.2, 179.0], ["M9",  679.2, 183.0],
+    ["M9",  729.2,  17.0], ["M9",  729.2,  21.0], ["M9",  729.2,  25.0], ["M9",  729.2,  29.0], ["M9",  729.2,  33.0],
+    ["M9",  729.2,  67.0], ["M9",  729.2,  71.0], ["M9",  729.2,  75.0], ["M9",  729.2,  79.0], ["M9",  729.2,  83.0],
+    ["M9",  729.2, 117.0], ["M9",  729.2, 121.0], ["M9",  729.2, 125.0], ["M9",  729.2, 129.0], ["M9",  729.2, 133.0],
+    ["M9",  729.2, 167.0], ["M9",  729.2, 171.0], ["M9",  729.2, 175.0], ["M9",  729.2, 179.0], ["M9",  729.2, 183.0],
 ]
 sources.VSS = [
-    ["M9",   25.0,  25.0], ["M9",   25.0,  75.0], ["M9",   25.0, 125.0], ["M9",   25.0, 175.0],
-    ["M9",   75.0,  25.0], ["M9",   75.0,  75.0], ["M9",   75.0, 125.0], ["M9",   75.0, 175.0],
-    ["M9",  125.0,  25.0], ["M9",  125.0,  75.0], ["M9",  125.0, 125.0], ["M9",  125.0, 175.0],
-    ["M9",  175.0,  25.0], ["M9",  175.0,  75.0], ["M9",  175.0, 125.0], ["M9",  175.0, 175.0],
-    ["M9",  225.0,  25.0], ["M9",  225.0,  75.0], ["M9",  225.0, 125.0], ["M9",  225.0, 175.0],
-    ["M9",  275.0,  25.0], ["M9",  275.0,  75.0], ["M9",  275.0, 125.0], ["M9",  275.0, 175.0],
-    ["M9",  325.0,  25.0], ["M9",  325.0,  75.0], ["M9",  325.0, 125.0], ["M9",  325.0, 175.0],
-    ["M9",  375.0,  25.0], ["M9",  375.0,  75.0], ["M9",  375.0, 125.0], ["M9",  375.0, 175.0],
-    ["M9",  425.0,  25.0], ["M9",  425.0,  75.0], ["M9",  425.0, 125.0], ["M9",  425.0, 175.0],
-    ["M9",  475.0,  25.0], ["M9",  475.0,  75.0], ["M9",  475.0, 125.0], ["M9",  475.0, 175.0],
-    ["M9",  525.0,  25.0], ["M9",  525.0,  75.0], ["M9",  525.0, 125.0], ["M9",  525.0, 175.0],
-    ["M9",  575.0,  25.0], ["M9",  575.0,  75.0], ["M9",  575.0, 125.0], ["M9",  575.0, 175.0],
-    ["M9",  625.0,  25.0], ["M9",  625.0,  75.0], ["M9",  625.0, 125.0], ["M9",  625.0, 175.0],
-    ["M9",  675.0,  25.0], ["M9",  675.0,  75.0], ["M9",  675.0, 125.0], ["M9",  675.0, 175.0],
+    ["M9",   54.2,  42.0], ["M9",   54.2,  46.0], ["M9",   54.2,  50.0], ["M9",   54.2,  54.0], ["M9",   54.2,  58.0],
+    ["M9",   54.2,  92.0], ["M9",   54.2,  96.0], ["M9",   54.2, 100.0], ["M9",   54.2, 104.0], ["M9",   54.2, 108.0],
+    ["M9",   54.2, 142.0], ["M9",   54.2, 146.0], ["M9",   54.2, 150.0], ["M9",   54.2, 154.0], ["M9",   54.2, 158.0],
+    ["M9",   54.2, 192.0], ["M9",   54.2, 196.0], ["M9",   54.2, 200.0], ["M9",   54.2, 204.0], ["M9",   54.2, 208.0],
+    ["M9",  104.2,  42.0], ["M9",  104.2,  46.0], ["M9",  104.2,  50.0], ["M9",  104.2,  54.0], ["M9",  104.2,  58.0],
+    ["M9",  104.2,  92.0], ["M9",  104.2,  96.0], ["M9",  104.2, 100.0], ["M9",  104.2, 104.0], ["M9",  104.2, 108.0],
+    ["M9",  104.2, 142.0], ["M9",  104.2, 146.0], ["M9",  104.2, 150.0], ["M9",  104.2, 154.0], ["M9",  104.2, 158.0],
+    ["M9",  104.2, 192.0], ["M9",  104.2, 196.0], ["M9",  104.2, 200.0], ["M9",  104.2, 204.0], ["M9",  104.2, 208.0],
+    ["M9",  154.2,  42.0], ["M9",  154.2,  46.0], ["M9",  154.2,  50.0], ["M9",  154.2,  54.0], ["M9",  154.2,  58.0],
+    ["M9",  154.2,  92.0], ["M9",  154.2,  96.0], ["M9",  154.2, 100.0], ["M9",  154.2, 104.0], ["M9",  154.2, 108.0],
+    ["M9",  154.2, 142.0], ["M9",  154.2, 146.0], ["M9",  154.2, 150.0], ["M9",  154.2, 154.0], ["M9",  154.2, 158.0],
+    ["M9",  154.2, 192.0], ["M9",  154.2, 196.0], ["M9",  154.2, 200.0], ["M9",  154.2, 204.0], ["M9",  154.2, 208.0],
+    ["M9",  204.2,  42.0], ["M9",  204.2,  46.0], ["M9",  204.2,  50.0], ["M9",  204.2,  54.0], ["M9",  204.2,  58.0],
+    ["M9",  204.2,  92.0], ["M9",  204.2,  96.0], ["M9",  204.2, 100.0], ["M9",  204.2, 104.0], ["M9",  204.2, 108.0],
+    ["M9",  204.2, 142.0], ["M9",  204.2, 146.0], ["M9",  204.2, 150.0], ["M9",  204.2, 154.0], ["M9",  204.2, 158.0],
+    ["M9",  204.2, 192.0], ["M9",  204.2, 196.0], ["M9",  204.2, 200.0], ["M9",  204.2, 204.0], ["M9",  204.2, 208.0],
+    ["M9",  254.2,  42.0], ["M9",  254.2,  46.0], ["M9",  254.2,  50.0], ["M9",  254.2,  54.0], ["M9",  254.2,  58.0],
+    ["M9",  254.2,  92.0], ["M9",  254.2,  96.0], ["M9",  254.2, 100.0], ["M9",  254.2, 104.0], ["M9",  254.2, 108.0],
+    ["M9",  254.2, 142.0], ["M9",  254.2, 146.0], ["M9",  254.2, 150.0], ["M9",  254.2, 154.0], ["M9",  254.2, 158.0],
+    ["M9",  254.2, 192.0], ["M9",  254.2, 196.0], ["M9",  254.2, 200.0], ["M9",  254.2, 204.0], ["M9",  254.2, 208.0],
+    ["M9",  304.2,  42.0], ["M9",  304.2,  46.0], ["M9",  304.2,  50.0], ["M9",  304.2,  54.0], ["M9",  304.2,  58.0],
+    ["M9",  304.2,  92.0], ["M9",  304.2,  96.0], ["M9",  304.2, 100.0], ["M9",  304.2, 104.0], ["M9",  304.2, 108.0],
+    ["M9",  304.2, 142.0], ["M9",  304.2, 146.0], ["M9",  304.2, 150.0], ["M9",  304.2, 154.0], ["M9",  304.2, 158.0],
+    ["M9",  304.2, 192.0], ["M9",  304.2, 196.0], ["M9",  304.2, 200.0], ["M9",  304.2, 204.0], ["M9",  304.2, 208.0],
+    ["M9",  354.2,  42.0], ["M9",  354.2,  46.0], ["M9",  354.2,  50.0], ["M9",  354.2,  54.0], ["M9",  354.2,  58.0],
+    ["M9",  354.2,  92.0], ["M9",  354.2,  96.0], ["M9",  354.2, 100.0], ["M9",  354.2, 104.0], ["M9",  354.2, 108.0],
+    ["M9",  354.2, 142.0], ["M9",  354.2, 146.0], ["M9",  354.2, 150.0], ["M9",  354.2, 154.0], ["M9",  354.2, 158.0],
+    ["M9",  354.2, 192.0], ["M9",  354.2, 196.0], ["M9",  354.2, 200.0], ["M9",  354.2, 204.0], ["M9",  354.2, 208.0],
+    ["M9",  404.2,  42.0], ["M9",  404.2,  46.0], ["M9",  404.2,  50.0], ["M9",  404.2,  54.0], ["M9",  404.2,  58.0],
+    ["M9",  404.2,  92.0], ["M9",  404.2,  96.0], ["M9",  404.2, 100.0], ["M9",  404.2, 104.0], ["M9",  404.2, 108.0],
+    ["M9",  404.2, 142.0], ["M9",  404.2, 146.0], ["M9",  404.2, 150.0], ["M9",  404.2, 154.0], ["M9",  404.2, 158.0],
+    ["M9",  404.2, 192.0], ["M9",  404.2, 196.0], ["M9",  404.2, 200.0], ["M9",  404.2, 204.0], ["M9",  404.2, 208.0],
+    ["M9",  454.2,  42.0], ["M9",  454.2,  46.0], ["M9",  454.2,  50.0], ["M9",  454.2,  54.0], ["M9",  454.2,  58.0],
+    ["M9",  454.2,  92.0], ["M9",  454.2,  96.0], ["M9",  454.2, 100.0], ["M9",  454.2, 104.0], ["M9",  454.2, 108.0],
+    ["M9",  454.2, 142.0], ["M9",  454.2, 146.0], ["M9",  454.2, 150.0], ["M9",  454.2, 154.0], ["M9",  454.2, 158.0],
+    ["M9",  454.2, 192.0], ["M9",  454.2, 196.0], ["M9",  454.2, 200.0], ["M9",  454.2, 204.0], ["M9",  454.2, 208.0],
+    ["M9",  504.2,  42.0], ["M9",  504.2,  46.0], ["M9",  504.2,  50.0], ["M9",  504.2,  54.0], ["M9",  504.2,  58.0],
+    ["M9",  504.2,  92.0], ["M9",  504.2,  96.0], ["M9",  504.2, 100.0], ["M9",  504.2, 104.0], ["M9",  504.2, 108.0],
+    ["M9",  504.2, 142.0], ["M9",  504.2, 146.0], ["M9",  504.2, 150.0], ["M9",  504.2, 154.0], ["M9",  504.2, 158.0],
+    ["M9",  504.2, 192.0], ["M9",  504.2, 196.0], ["M9",  504.2, 200.0], ["M9",  504.2, 204.0], ["M9",  504.2, 208.0],
+    ["M9",  554.2,  42.0], ["M9",  554.2,  46.0], ["M9",  554.2,  50.0], ["M9",  554.2,  54.0], ["M9",  554.2,  58.0],
+    ["M9",  554.2,  92.0], ["M9",  554.2,  96.0], ["M9",  554.2, 100.0], ["M9",  554.2, 104.0], ["M9",  554.2, 108.0],
+    ["M9",  554.2, 142.0], ["M9",  554.2, 146.0], ["M9",  554.2, 150.0], ["M9",  554.2, 154.0], ["M9",  554.2, 158.0],
+    ["M9",  554.2, 192.0], ["M9",  554.2, 196.0], ["M9",  554.2, 200.0], ["M9",  554.2, 204.0], ["M9",  554.2, 208.0],
+    ["M9",  604.2,  42.0], ["M9",  604.2,  46.0], ["M9",  604.2,  50.0], ["M9",  604.2,  54.0], ["M9",  604.2,  58.0],
+    ["M9",  604.2,  92.0], ["M9",  604.2,  96.0], ["M9",  604.2, 100.0], ["M9",  604.2, 104.0], ["M9",  604.2, 108.0],
+    ["M9",  604.2, 142.0], ["M9",  604.2, 146.0], ["M9",  604.2, 150.0], ["M9",  604.2, 154.0], ["M9",  604.2, 158.0],
+    ["M9",  604.2, 192.0], ["M9",  604.2, 196.0], ["M9",  604.2, 200.0], ["M9",  604.2, 204.0], ["M9",  604.2, 208.0],
+    ["M9",  654.2,  42.0], ["M9",  654.2,  46.0], ["M9",  654.2,  50.0], ["M9",  654.2,  54.0], ["M9",  654.2,  58.0],
+    ["M9",  654.2,  92.0], ["M9",  654.2,  96.0], ["M9",  654.2, 100.0], ["M9",  654.2, 104.0], ["M9",  654.2, 108.0],
+    ["M9",  654.2, 142.0], ["M9",  654.2, 146.0], ["M9",  654.2, 150.0], ["M9",  654.2, 154.0], ["M9",  654.2, 158.0],
+    ["M9",  654.2, 192.0], ["M9",  654.2, 196.0], ["M9",  654.2, 200.0], ["M9",  654.2, 204.0], ["M9",  654.2, 208.0],
+    ["M9",  704.2,  42.0], ["M9",  704.2,  46.0], ["M9",  704.2,  50.0], ["M9",  704.2,  54.0], ["M9",  704.2,  58.0],
+    ["M9",  704.2,  92.0], ["M9",  704.2,  96.0], ["M9",  704.2, 100.0], ["M9",  704.2, 104.0], ["M9",  704.2, 108.0],
+    ["M9",  704.2, 142.0], ["M9",  704.2, 146.0], ["M9",  704.2, 150.0], ["M9",  704.2, 154.0], ["M9",  704.2, 158.0],
+    ["M9",  704.2, 192.0], ["M9",  704.2, 196.0], ["M9",  704.2, 200.0], ["M9",  704.2, 204.0], ["M9",  704.2, 208.0],
+    ["M9",  754.2,  42.0], ["M9",  754.2,  46.0], ["M9",  754.2,  50.0], ["M9",  754.2,  54.0], ["M9",  754.2,  58.0],
+    ["M9",  754.2,  92.0], ["M9",  754.2,  96.0], ["M9",  754.2, 100.0], ["M9",  754.2, 104.0], ["M9",  754.2, 108.0],
+    ["M9",  754.2, 142.0], ["M9",  754.2, 146.0], ["M9",  754.2, 150.0], ["M9",  754.2, 154.0], ["M9",  754.2, 158.0],
+    ["M9",  754.2, 192.0], ["M9",  754.2, 196.0], ["M9",  754.2, 200.0], ["M9",  754.2, 204.0], ["M9",  754.2, 208.0],
 ]
 
 # -----------------------------------------------------------------------------
@@ -152,3 +255,16 @@ reason = "the ring node's request and acknowledge toggles, the busy level and th
 scheme = "qualified"
 from   = ["*"]
 reason = "the request's address, write data and tag, and the acknowledge's read data and status, are held while the far side samples them under its synchronized toggle"
+
+# -----------------------------------------------------------------------------
+# Mutants
+# -----------------------------------------------------------------------------
+# The mutant build reads this module through Yosys, which writes the quarter
+# merge of an estimator-state register write as an indexed part-select that
+# starts below bit 0. Verilator 5.046 takes such a select as if it started at
+# bit 0, and the write of quarter 2 in run commands (channel 409) is lost,
+# while the four-state simulator passes the same netlist and the RTL passes
+# in both. The module is therefore simulated as written.
+[[mutants.keep]]
+module = "rc_engine_node"
+reason = "Verilator misreads the negative-offset part-select that Yosys writes for the estimator-state quarter merge, so the mutant build of this module fails the unmutated bench"

@@ -1,0 +1,145 @@
+# =============================================================================
+# cts.tcl : clock tree, timing repair at two corners
+# =============================================================================
+
+set corners {slow fast}
+source flow/common.tcl
+open_stage $out/7_placed.odb
+
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Scan input buffers
+# -----------------------------------------------------------------------------
+# Each scan_in port drives its first flop directly, and a port that switches
+# needs a cell of its own between the pin and the logic.
+foreach port [get_ports scan_in*] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name scan_in_buffer -net_name scan_in_net
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers around them. Their clock pins leave the net here
+# and join the leaf net of the registers that take their read data.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(MACROS)} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+# LVT buffers throughout, BUFx12 at the root and on the trunk. The estimate
+# takes M5 for clock wires, where the trunk runs.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew $clock_skew
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# -----------------------------------------------------------------------------
+# Each SRAM joins the leaf net that clocks most of its capture registers,
+# provided that net still hangs below the SRAM's own clock net through tree
+# buffers alone, so that no clock gate is added or lost on the way.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc capture_clock_net {inst} {
+    set count {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set clock [[$load getInst] findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                dict incr count [[$clock getNet] getName]
+            }
+        }
+    }
+    set best ""
+    dict for {net number} $count {
+        if {$best eq "" || $number > [dict get $count $best]} {
+            set best $net
+        }
+    }
+    return $best
+}
+
+proc tree_root {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# The SRAM's clock pin weighs on its leaf, whose registers then passed the
+# 60 ps clock slew limit at the typical corner (62 ps, and 60.6 ps behind a
+# BUFx12), so the leaf driver becomes a BUFx16f.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set hung 0
+dict for {name root} $sram_clocks {
+    set inst [$block findInst $name]
+    set leaf [capture_clock_net $inst]
+    if {$leaf eq "" || [tree_root $leaf] ne $root} {
+        set leaf $root
+        puts "cts: $name stays on $root"
+    } else {
+        incr hung
+        set driver [net_driver [$block findNet $leaf]]
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            $driver swapMaster $strong
+        }
+    }
+    [$inst findITerm clk] connect [$block findNet $leaf]
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins, $hung on register leaf nets"
+
+# -----------------------------------------------------------------------------
+# Constraints after the tree
+# -----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+add_shift_mode
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $out/reports/cts_skew.rpt
+
+# -----------------------------------------------------------------------------
+# Repair at the slow and fast corners
+# -----------------------------------------------------------------------------
+# Hold keeps a margin for the flat timing of the hierarchy, which read a
+# block's hold a few picoseconds worse than the block alone, and for routing.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing cts
+report_clock_skew -digits 1 >> $out/reports/cts_skew.rpt
+
+close_stage 8_cts

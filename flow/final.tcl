@@ -1,0 +1,50 @@
+# =============================================================================
+# final.tcl : fill, final checks, netlist, parasitics and reports
+# =============================================================================
+
+set corners {slow fast}
+source flow/common.tcl
+open_stage $out/10_route.odb 1
+add_shift_mode
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+run_hook routed
+
+# -----------------------------------------------------------------------------
+# Fill and checks
+# -----------------------------------------------------------------------------
+# Fillers of every threshold, so that each gap takes its neighbours' implant
+set fillers {}
+foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_antennas -report_file $out/reports/final_antenna.rpt
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/11_final.odb
+write_def $out/11_final.def
+write_verilog $out/11_final.v
+
+# -----------------------------------------------------------------------------
+# Parasitics and timing
+# -----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/11_final.spef
+read_spef $out/11_final.spef
+report_stage_timing final
+report_clock_skew -digits 1 > $out/reports/final_skew.rpt
+report_clock_skew -hold -digits 1 >> $out/reports/final_skew.rpt
+report_cells final
+set power [lindex [sta::design_power [sta::cmd_scene]] 3]
+summary_line final power_mw [format %.1f [expr {1000.0 * $power}]]
+
+report_ir_drop final
