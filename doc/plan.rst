@@ -29,6 +29,10 @@ cluster. It is 4, which gives 32 channels a lane and 512 channels in all.
 Channel ``c`` (0 to 511) lives in cluster ``c[8:7]``, lane ``c[6:5]`` and
 slot ``c[4:0]`` of that lane.
 
+The RTL was frozen at commit ``7d17cfa``, from which the outline of section
+7.1 was derived. A later change of the RTL needs a reason from a report, a
+review finding or a failing test, and is recorded with it.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -568,8 +572,19 @@ pin edge needs a 5.4 um pin channel (section 7.4), so at 117 um only about
 For this reason the engine may be up to about 10 um wider than its area
 figure.
 
-The outline is fixed again from the placed cell area at RTL freeze, by the
-same rule.
+The outline was fixed again at RTL freeze from the placed cell area, by the
+same rule. The placed cluster holds 8,760 um2 of cells, and the clock tree
+and the hold buffers at the SRAM inputs add about 650 um2 after placement, so
+the cluster is 2,650 sites (143.10 um) wide. The engine keeps 2,250 sites
+(121.50 um). The table below gives the outline of both revisions and the
+utilization measured on the final layouts of the flow (run record 003).
+
+=========  ==========  ==================  ===========  ===========
+Partition  Width       Height, REV 1 / 2   Final REV 1  Final REV 2
+=========  ==========  ==================  ===========  ===========
+cluster    143.10 um   209.79 / 195.75 um  58.7%        63.0%
+engine     121.50 um   209.79 / 195.75 um  57.5%        61.7%
+=========  ==========  ==================  ===========  ===========
 
 7.2 Die and partitions
 ----------------------
@@ -579,21 +594,22 @@ The five partitions stand in one row along the long axis. ``u_cluster2`` and
 pins of all four clusters then face the engine. A channel of 44 rows
 (11.88 um) runs along the south and north sides of the row. Note that 12 um
 is not a whole number of rows, and 45 rows (12.15 um) would break the 12 um
-limit. The gaps between partitions are 11.99 um (222 sites) and the margins
-at the west and east ends are 10.21 um. The die is 702.00 x 233.55 um, or 3.0
-to 1.
+limit. The gaps between partitions and the margins at the west and east ends
+are 11.988 um (222 sites). With the cluster width of RTL freeze the die is
+765.83 x 233.55 um (3.28 to 1) in the first revision and 765.83 x 219.51 um
+(3.49 to 1) in the second.
 
-The table below gives the placement of the partitions in the first
-revision. The second revision keeps the same origins.
+The table below gives the placement of the partitions. The second revision
+keeps the same origins.
 
 ==============  ===========  =========  ========  ===================
-Instance        Orientation  x (um)     y (um)    Size (um)
+Instance        Orientation  x (um)     y (um)    Size, REV 1 (um)
 ==============  ===========  =========  ========  ===================
-``u_cluster0``  R0           10.21      11.88     128.03 x 209.79
-``u_cluster1``  R0           150.23     11.88     128.03 x 209.79
-``u_engine``    R0           290.25     11.88     121.50 x 209.79
-``u_cluster2``  MY           423.74     11.88     128.03 x 209.79
-``u_cluster3``  MY           563.76     11.88     128.03 x 209.79
+``u_cluster0``  R0           11.988     11.88     143.10 x 209.79
+``u_cluster1``  R0           167.076    11.88     143.10 x 209.79
+``u_engine``    R0           322.164    11.88     121.50 x 209.79
+``u_cluster2``  MY           455.652    11.88     143.10 x 209.79
+``u_cluster3``  MY           610.740    11.88     143.10 x 209.79
 ==============  ===========  =========  ========  ===================
 
 7.3 Layers and channels
@@ -839,16 +855,24 @@ Level      Layer  Width      Pitch      Role
 =========  =====  =========  =========  =================================
 partition  M1     0.018 um   0.54 um    cell rails, on each row
 partition  M2     0.018 um   0.54 um    over the M1 rails
-partition  M5     0.120 um   5.4 um     vertical straps, joined to the
+partition  M5     0.120 um   1.35 um    vertical straps, joined to the
                                         macros' M4 supply pins
-partition  M6     0.288 um   5.4 um     horizontal straps, the partition's
+partition  M6     0.288 um   2.7 um     horizontal straps, the partition's
                                         supply pins
-top        M1-M6  as above   as above   in the channels, gaps and margins
+top        M5     0.120 um   2.7 um     vertical straps in the channels
+top        M6     0.288 um   5.4 um     horizontal straps in the channels
 top        M7     0.544 um   10.8 um    vertical, joins each partition's
                                         M6 straps
-top        M8     1.6 um     50 um      horizontal mesh
-top        M9     1.6 um     50 um      vertical mesh, under the bumps
+top        M8     1.6 um     10 um      horizontal mesh
+top        M9     1.6 um     10 um      vertical mesh, under the bumps
 =========  =====  =========  =========  =================================
+
+Most of the drop at the kit's stock strap pitch sat in the M1 and M2 rails
+between straps, so the partitions' M5 and M6 straps stand four times closer
+than the stock pitch. The top's M8 and M9 straps stand every 10 um, so that
+each bump on the 50 um array lands on straps of its own rail. A pitch of
+1.35 um on M5 at the top gave 622 router faults in the channels, so the top
+keeps 2.7 um there.
 
 The pitch is that of each rail, and VDD and VSS straps alternate. The mesh is
 fed from bumps on a 50 um array that land on M9. The chip supplies the bump
