@@ -13,18 +13,24 @@ ASAP7 with a core clock of 1473.12 MHz (678.8 ps), which is 144 times the
 10.23 MHz chip rate and 24 times the sample rate.
 
 The design has one top level and two hardened partitions. The table below
-lists the levels. Cell counts are estimates until the first synthesis.
+lists the levels with the planned cell counts and the counts of the first
+synthesis at full size (run record 003), which replace the plan's figures.
 
-=========  ==============  ================================  ===========  ======
-Level      Module          Instances                         Cells (est)  SRAMs
-=========  ==============  ================================  ===========  ======
-top        ``rhone_corr``  1                                 25,000       0
-cluster    ``rc_cluster``  ``u_cluster0`` to ``u_cluster3``  58,000 each  9 each
-engine     ``rc_engine``   ``u_engine``                      40,000       7
-=========  ==============  ================================  ===========  ======
+=========  ==============  ================================  ===========  ===========  ======
+Level      Module          Instances                         Planned      Synthesized  SRAMs
+=========  ==============  ================================  ===========  ===========  ======
+top        ``rhone_corr``  1                                 25,000       11,354       0
+cluster    ``rc_cluster``  ``u_cluster0`` to ``u_cluster3``  58,000 each  49,612 each  9 each
+engine     ``rc_engine``   ``u_engine``                      40,000       29,402       7
+=========  ==============  ================================  ===========  ===========  ======
 
 The sizing parameter ``LANES`` (package ``rc_pkg``) sets the lanes of a
-cluster. It is 4, which gives 32 channels a lane and 512 channels in all.
+cluster. It is 4, the top of its range, which gives 32 channels a lane and
+512 channels in all. Every level synthesizes below its planned size with
+``LANES`` at 4, so the planned sizes above are corrected to the synthesized
+ones. The clock tree, the hold buffers and repair bring the placed cells of
+the final layouts to about 62,400 a cluster, 34,800 in the engine and
+300,000 over the whole array.
 
 Channel ``c`` (0 to 511) lives in cluster ``c[8:7]``, lane ``c[6:5]`` and
 slot ``c[4:0]`` of that lane.
