@@ -768,7 +768,7 @@ module rc_tb;
     longint      core_time;
   } ring_answer_t;
 
-  logic [31:0]   ring_transmit [$];
+  logic [32:0]   ring_transmit [$];
   logic [31:0]   pass_words [$];
   longint        pass_due [$];
   ring_answer_t  ring_answers [int];
@@ -779,24 +779,27 @@ module rc_tb;
   always @(posedge clk_ring) begin
     ring_cycle <= ring_cycle + 1;
 
-    // packets passed on
-    if (ring_in_reset) ring_have_header = 1'b0;
-    while (pass_due.size() > 0 && (ring_in_reset || pass_due[0] < ring_cycle)) begin
-      if (!ring_in_reset) fail($sformatf("ring word %h not passed on", pass_words[0]));
-      void'(pass_words.pop_front());
-      void'(pass_due.pop_front());
+    // Words pass on one cycle after they arrive. An answer goes out only
+    // between passing packets, and the words that arrive meanwhile follow it
+    // in order, back to back.
+    if (ring_in_reset) begin
+      ring_have_header = 1'b0;
+      pass_words.delete();
+      pass_due.delete();
     end
     if (ring_in_reset && ring_out_valid === 1'b1 && ring_cycle > 3) begin
       fail("ring_out_valid in ring reset");
     end
     if (!ring_in_reset && ring_out_valid === 1'b1) begin
-      if (pass_due.size() > 0 && pass_due[0] == ring_cycle) begin
-        if (ring_out_data !== pass_words[0]) begin
-          fail($sformatf("ring word passed on as %h, expected %h", ring_out_data, pass_words[0]));
-        end
+      if (!ring_have_header && pass_due.size() > 0 && pass_due[0] <= ring_cycle
+          && ring_out_data === pass_words[0]) begin
+        if (ring_cycle > pass_due[0] + 2) fail($sformatf("ring word %h passed on late", pass_words[0]));
         void'(pass_words.pop_front());
         void'(pass_due.pop_front());
       end else if (!ring_have_header) begin
+        if (pass_due.size() > 0 && pass_due[0] < ring_cycle) begin
+          fail($sformatf("ring answer %h ahead of waiting word %h", ring_out_data, pass_words[0]));
+        end
         ring_header      = ring_out_data;
         ring_have_header = 1'b1;
       end else begin
@@ -809,22 +812,22 @@ module rc_tb;
           ring_answers[int'(ring_header[24:16])] = '{ring_header, ring_out_data, cycle};
         end
       end
-    end else if (!ring_in_reset && ring_have_header) begin
-      fail("ring packet split");
-      ring_have_header = 1'b0;
-    end else if (!ring_in_reset && ring_out_valid !== 1'b0 && ring_cycle > 3) begin
-      fail("ring_out_valid unknown");
-    end
-    if (pass_due.size() > 0 && pass_due[0] == ring_cycle && !ring_in_reset) begin
-      fail($sformatf("ring word %h not passed on", pass_words[0]));
-      void'(pass_words.pop_front());
-      void'(pass_due.pop_front());
+    end else if (!ring_in_reset) begin
+      if (ring_have_header) begin
+        fail("ring packet split");
+        ring_have_header = 1'b0;
+      end
+      if (ring_out_valid !== 1'b0 && ring_cycle > 3) fail("ring_out_valid unknown");
+      if (pass_due.size() > 0 && pass_due[0] <= ring_cycle) begin
+        fail($sformatf("ring word %h not passed on", pass_words[0]));
+        void'(pass_words.pop_front());
+        void'(pass_due.pop_front());
+      end
     end
 
     // words out
     if (ring_transmit.size() > 0) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data  <= ring_transmit.pop_front();
+      {ring_in_valid, ring_in_data} <= ring_transmit.pop_front();
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data  <= '0;
@@ -832,23 +835,25 @@ module rc_tb;
   end
 
   // packet out, passed-on words expected
-  task automatic ring_send(logic [31:0] header, logic [31:0] data, bit passes);
+  task automatic ring_send(logic [31:0] header, logic [31:0] data, bit passes, int gap = 0);
     @(negedge clk_ring);
     if (passes) begin
       pass_words.push_back(header);
       pass_due.push_back(ring_cycle + 2 + ring_transmit.size());
       pass_words.push_back(data);
-      pass_due.push_back(ring_cycle + 3 + ring_transmit.size());
+      pass_due.push_back(ring_cycle + 3 + gap + ring_transmit.size());
     end
-    ring_transmit.push_back(header);
-    ring_transmit.push_back(data);
+    ring_transmit.push_back({1'b1, header});
+    repeat (gap) ring_transmit.push_back({1'b0, 32'd0});
+    ring_transmit.push_back({1'b1, data});
   endtask
 
-  task automatic ring_start(logic write, logic [15:0] address, logic [31:0] data, output int tag);
+  task automatic ring_start(logic write, logic [15:0] address, logic [31:0] data, output int tag,
+                            input int gap = 0);
     tag      = ring_tag;
     ring_tag = (ring_tag + 1) % 512;
     ring_answers.delete(tag);
-    ring_send({RING_NODE, write, 2'b00, 9'(tag), address}, data, 1'b0);
+    ring_send({RING_NODE, write, 2'b00, 9'(tag), address}, data, 1'b0, gap);
   endtask
 
   task automatic ring_wait(int tag, int timeout_ring_cycles, output ring_answer_t answer,
@@ -1006,6 +1011,16 @@ module rc_tb;
   // --------------------------------------------------------------------------
   // Stimulus tasks
   // --------------------------------------------------------------------------
+  // Background stimulus runs in fork...join_none branches that count
+  // themselves done in a module variable. Verilator loses the join of a plain
+  // fork inside a task once it splits large functions, and a join_none branch
+  // must not touch the automatic variables of the task that started it.
+  int branches_done;
+
+  task automatic join_branches(int count);
+    wait (branches_done == count);
+  endtask
+
   task automatic send_command(logic [63:0] word);
     command_queue.push_back(word);
   endtask
@@ -1091,16 +1106,12 @@ module rc_tb;
     @(posedge clk_core);
     #0.05;
     rst_core_n          = 1'b1;
-    fork
-      begin
-        core_ready_seen = 1'b0;
-        repeat (2) @(posedge clk_core);
-        core_in_reset = 1'b0;
-        forward_words.delete();
-        forward_times.delete();
-        model_reset();
-      end
-    join
+    core_ready_seen     = 1'b0;
+    repeat (2) @(posedge clk_core);
+    core_in_reset = 1'b0;
+    forward_words.delete();
+    forward_times.delete();
+    model_reset();
   endtask
 
   task automatic bring_up();
@@ -1137,16 +1148,20 @@ module rc_tb;
     channel_config_t settings;
     longint          span;
     longint          records;
-    fork
-      write_shape(4'b1001);
-      for (int c = 0; c < 512; c++) begin
-        int channel;
-        channel  = (c % 4) * 128 + c / 4;
-        settings = random_config(channel, seed);
-        settings.signal_type = (channel % 2) ? 2'd3 : 2'd0;
-        setup_channel(channel, settings);
-      end
-    join
+
+    // Every prompt starts a few chips below half B and crosses into it, so
+    // each channel reads both halves and asks for a refill, and the chip
+    // link stalls at random.
+    chip_ready_mode = 1;
+    for (int c = 0; c < 512; c++) begin
+      int channel;
+      channel  = (c % 4) * 128 + c / 4;
+      settings = random_config(channel, seed);
+      settings.signal_type = (channel % 2) ? 2'd3 : 2'd0;
+      settings.window      = 6'(24 + channel % 8);
+      setup_channel(channel, settings);
+    end
+    write_shape(4'b1001);
     wait_commands();
     feed_words(128, 192);
     span = 128 * 192;
@@ -1176,10 +1191,8 @@ module rc_tb;
     bit           answered;
     ring_answer_t answer;
     group = '{5, 170, 300, 477};
-    fork
-      write_shape(4'b0011);
-      setup_group(group, 12'd1, 2);
-    join
+    setup_group(group, 12'd1, 2);
+    write_shape(4'b0011);
     wait_commands();
     feed_words(128, 164);
     feed_words(20, 164);
@@ -1187,15 +1200,20 @@ module rc_tb;
     // reset in mid-block
     ring_start(1'b0, 16'hE000, 32'h0, tag);
     repeat (2) @(posedge clk_ring);
+    branches_done = 0;
     fork
-      feed_words(10, 37);
       begin
-        assert_core_reset();
-        repeat (6) @(posedge clk_ring);
-        ring_start(1'b0, 16'hE000, 32'h0, tag_in_reset);
-        repeat (30) @(posedge clk_ring);
+        feed_words(10, 37);
+        branches_done++;
       end
-    join
+    join_none
+    assert_core_reset();
+    repeat (6) @(posedge clk_ring);
+    ring_start(1'b0, 16'hE000, 32'h0, tag_in_reset);
+    repeat (12) @(posedge clk_ring);
+    register_write(bank_address(170, 1, 1), 32'h5A5A_A5A5, 1'b1);
+    repeat (8) @(posedge clk_ring);
+    join_branches(1);
     ring_wait(tag, 200, answer, answered);
     if (answered && answer.header[25] === 1'b0 && answer.data !== IDENTITY) fail("identity read across reset");
     ring_wait(tag_in_reset, 200, answer, answered);
@@ -1204,16 +1222,19 @@ module rc_tb;
 
     // accesses right after reset
     send_command(command(OP_CARRIER_FREQ, 170, 48'h0000_1234_5678));
+    branches_done = 0;
     fork
-      release_core_reset();
       begin
-        @(posedge clk_ring);
-        ring_start(1'b0, 16'hE000, 32'h0, tag);
-        ring_wait(tag, 200, answer, answered);
-        if (!answered) fail("no answer to the first ring access after core reset");
-        else if (answer.header[25] === 1'b0 && answer.data !== IDENTITY) fail("identity read after reset");
+        release_core_reset();
+        branches_done++;
       end
-    join
+    join_none
+    @(posedge clk_ring);
+    ring_start(1'b0, 16'hE000, 32'h0, tag);
+    ring_wait(tag, 200, answer, answered);
+    if (!answered) fail("no answer to the first ring access after core reset");
+    else if (answer.header[25] === 1'b0 && answer.data !== IDENTITY) fail("identity read after reset");
+    join_branches(1);
     wait_core_ready();
     wait_commands();
 
@@ -1224,6 +1245,7 @@ module rc_tb;
     register_check(16'hE001);
     register_check(16'hE002);
     register_check(bank_address(170, 1, 0));
+    register_check(bank_address(170, 1, 1));
     register_check(bank_address(170, 2, 0));
     register_check({3'd2, 13'h1005});
     register_check({3'd4, 13'h1002});
@@ -1236,6 +1258,17 @@ module rc_tb;
     register_check({3'd4, 13'h1000});
   endtask
 
+  task automatic pulse_ring_reset();
+    @(negedge clk_ring);
+    rst_ring_n    = 1'b0;
+    ring_in_reset = 1'b1;
+    repeat (3) @(posedge clk_ring);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (2) @(posedge clk_ring);
+    ring_in_reset = 1'b0;
+  endtask
+
   task automatic run_ring_reset();
     int           group [$];
     int           tag;
@@ -1244,69 +1277,123 @@ module rc_tb;
     ring_answer_t answer;
     logic [31:0]  written;
     logic [15:0]  target;
+    logic [15:0]  held;
+    logic [15:0]  other;
+    int           refused_read;
+    longint       block;
+    longint       sent;
     group  = '{33, 200};
     target = bank_address(400, 1, 1);
-    fork
-      write_shape(4'b0001);
-      setup_group(group, 12'd1, 1);
-    join
+    held   = bank_address(33, 1, 1);
+    other  = bank_address(200, 1, 0);
+    setup_group(group, 12'd1, 1);
+    write_shape(4'b0001);
     register_write(target, 32'h7777_0000);
     wait_commands();
+    branches_done = 0;
     fork
-      feed_words(320, 164);
       begin
-        repeat (40) @(posedge clk_ring);
-
-        // words of other nodes pass unchanged
-        ring_send(32'h3800_1234, 32'hCAFE_F00D, 1'b1);
-        ring_send(32'h5401_0002, 32'h0000_0001, 1'b1);
-        repeat (8) @(posedge clk_ring);
-
-        // an access that arrives during another
-        ring_start(1'b0, 16'hE000, 32'h0, tag);
-        ring_start(1'b1, target, 32'h1111_2222, next_tag);
-        ring_wait(next_tag, 100, answer, answered);
-        if (!answered || answer.header[26:25] !== 2'b11) fail("overlapping ring access not refused");
-        ring_wait(tag, 200, answer, answered);
-        if (!answered || answer.data !== IDENTITY) fail("first of two overlapping accesses lost");
-        register_check(target);
-
-        // ring reset mid-access
-        for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
-          for (int i = 0; i < repeat_count; i++) register_check(16'hE000);
-          written = 32'hA5A5_0000 + 32'(repeat_count);
-          ring_start(1'b1, target, written, tag);
-          repeat (1 + repeat_count % 2) @(posedge clk_ring);
-          @(negedge clk_ring);
-          rst_ring_n    = 1'b0;
-          ring_in_reset = 1'b1;
-          repeat (3) @(posedge clk_ring);
-          @(negedge clk_ring);
-          rst_ring_n = 1'b1;
-          repeat (2) @(posedge clk_ring);
-          ring_in_reset = 1'b0;
-          ring_answers.delete(tag);
-          ring_start(1'b0, bank_address(33, 1, 0), 32'h0, next_tag);
-          ring_wait(next_tag, 200, answer, answered);
-          if (!answered) fail("no answer to the first access after ring reset");
-          else if (answer.header[25] !== 1'b0 || answer.data !== register_value(bank_address(33, 1, 0))) begin
-            fail($sformatf("first access after ring reset answered %h %h", answer.header, answer.data));
-          end
-          if (ring_answers.exists(tag)) fail("answer to an access cut by ring reset");
-
-          // cut write whole or absent
-          ring_start(1'b0, target, 32'h0, next_tag);
-          ring_wait(next_tag, 200, answer, answered);
-          if (!answered) begin
-            fail("no answer to read-back after ring reset");
-          end else if (answer.data === written) begin
-            void'(push_update(0, 400, UPDATE_REGISTER, {32'd0, written}, 2'd1, 1'b1, cycle, cycle));
-          end else if (answer.data !== register_value(target)) begin
-            fail($sformatf("write cut by ring reset left %h", answer.data));
-          end
-        end
+        feed_words(320, 164);
+        branches_done++;
       end
-    join
+    join_none
+    repeat (40) @(posedge clk_ring);
+
+    // words of other nodes pass unchanged
+    ring_send(32'h3800_1234, 32'hCAFE_F00D, 1'b1);
+    ring_send(32'h5401_0002, 32'h0000_0001, 1'b1);
+    repeat (8) @(posedge clk_ring);
+
+    // accesses that arrive during another
+    ring_start(1'b0, 16'hE000, 32'h0, tag);
+    ring_start(1'b1, target, 32'h1111_2222, next_tag);
+    ring_start(1'b0, target, 32'h3333_4444, refused_read);
+    ring_wait(next_tag, 100, answer, answered);
+    if (!answered || answer.header[26:25] !== 2'b11) fail("overlapping ring write not refused");
+    ring_wait(refused_read, 100, answer, answered);
+    if (!answered || answer.header[26:25] !== 2'b11 || answer.data !== 32'd0) begin
+      fail("overlapping ring read not refused with data 0");
+    end
+    ring_wait(tag, 200, answer, answered);
+    if (!answered || answer.data !== IDENTITY) fail("first of overlapping accesses lost");
+    register_check(target);
+
+    // an answer among passing packets
+    ring_start(1'b0, bank_address(200, 1, 0), 32'h0, tag);
+    for (int i = 0; i < 12; i++) ring_send(32'h3000_0100 + 32'(i), 32'hC0DE_0000 + 32'(i), 1'b1);
+    ring_wait(tag, 100, answer, answered);
+    if (!answered || answer.header[25] !== 1'b0 || answer.data !== register_value(bank_address(200, 1, 0))) begin
+      fail("answer among passing packets lost or wrong");
+    end
+
+    // idle cycles inside a packet
+    for (int gap = 1; gap < 3; gap++) begin
+      ring_start(1'b1, target, 32'h0BAD_0000 + 32'(gap), tag, gap);
+      ring_wait(tag, 100, answer, answered);
+      if (!answered || answer.header[25] !== 1'b0) fail($sformatf("write with %0d idle cycles inside not done", gap));
+      else void'(push_update(0, 400, UPDATE_REGISTER, 64'h0BAD_0000 + 64'(gap), 2'd1, 1'b1, cycle, cycle));
+      register_check(target);
+    end
+
+    // ring reset mid-access
+    for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+      for (int i = 0; i < repeat_count; i++) register_check(16'hE000);
+      written = 32'hA5A5_0000 + 32'(repeat_count);
+      ring_start(1'b1, target, written, tag);
+      repeat (1 + repeat_count % 2) @(posedge clk_ring);
+      pulse_ring_reset();
+      ring_answers.delete(tag);
+      ring_start(1'b0, bank_address(33, 1, 0), 32'h0, next_tag);
+      ring_wait(next_tag, 200, answer, answered);
+      if (!answered) fail("no answer to the first access after ring reset");
+      else if (answer.header[25] !== 1'b0 || answer.data !== register_value(bank_address(33, 1, 0))) begin
+        fail($sformatf("first access after ring reset answered %h %h", answer.header, answer.data));
+      end
+      if (ring_answers.exists(tag)) fail("answer to an access cut by ring reset");
+
+      // cut write whole or absent
+      ring_start(1'b0, target, 32'h0, next_tag);
+      ring_wait(next_tag, 200, answer, answered);
+      if (!answered) begin
+        fail("no answer to read-back after ring reset");
+      end else if (answer.data === written) begin
+        void'(push_update(0, 400, UPDATE_REGISTER, {32'd0, written}, 2'd1, 1'b1, cycle, cycle));
+      end else if (answer.data !== register_value(target)) begin
+        fail($sformatf("write cut by ring reset left %h", answer.data));
+      end
+    end
+
+    // late acknowledge across a ring reset
+    // A write to a channel in use is held until its write-back, so its
+    // acknowledge comes well after the ring reset. The next access reuses the
+    // packet tag, and both parities of the handshake toggle are tried.
+    for (int lead = 0; lead < 2; lead++) begin
+      pulse_ring_reset();
+      for (int i = 0; i < lead; i++) register_check(16'hE000);
+      block = word_count / 64;
+      wait_block(block);
+      wait_until(slot_start(block, 33 % 32) + 40);
+      written = register_value(held);
+      ring_start(1'b1, held, written, tag);
+      sent = cycle;
+      repeat (6) @(posedge clk_ring);
+      pulse_ring_reset();
+      ring_answers.delete(tag);
+      ring_send({RING_NODE, 1'b0, 2'b00, 9'(tag), other}, 32'h0, 1'b0);
+      ring_wait(tag, 200, answer, answered);
+      if (!answered) begin
+        fail("no answer to the access after a held access was cut");
+      end else if (answer.header[25] !== 1'b0 || answer.data !== register_value(other)) begin
+        fail($sformatf("access after a held access was cut answered %h %h", answer.header, answer.data));
+      end else if (answer.core_time < sent + 200) begin
+        fail($sformatf("cut access was not held: next answer %0d cycles after it", answer.core_time - sent));
+      end
+      if (verbose) $display("held access cut in cycle %0d, next answer %0d cycles later", sent, answer.core_time - sent);
+      repeat (40) @(posedge clk_ring);
+      if (ring_answers.exists(tag)) fail("late acknowledge of a cut access answered");
+      register_check(held);
+    end
+    join_branches(1);
     drain();
     register_check(target);
   endtask
@@ -1316,35 +1403,41 @@ module rc_tb;
     int tag;
     bit answered;
     ring_answer_t answer;
-    group = '{2, 20, 103, 510};
+    // Three channels share lane 0 of cluster 0, so its dump buffer is still
+    // full at its next dump while the measurement link is stalled.
+    group = '{2, 20, 9, 103, 510};
     drops_allowed = 1'b1;
-    fork
-      write_shape(4'b0011);
-      setup_group(group, 12'd1, 2);
-    join
+    setup_group(group, 12'd1, 2);
+    write_shape(4'b0011);
     wait_commands();
     meas_ready_mode = 2;
     feed_words(64, 164);
+    branches_done = 0;
     fork
-      feed_words(320, 164);
       begin
-        wait_block(0);
-        wait_until(block_start[0] + 500);
-        meas_ready_mode = 1;
-        wait_until(block_start[0] + 4 * BLOCK_CYCLES);
-        meas_ready_mode = 0;
+        feed_words(320, 164);
+        branches_done++;
       end
-    join
+    join_none
+    wait_block(0);
+    wait_until(block_start[0] + 500);
+    meas_ready_mode = 1;
+    wait_until(block_start[0] + 4 * BLOCK_CYCLES);
+    meas_ready_mode = 0;
+    join_branches(1);
     drain();
     reconcile_drops();
-    for (int l = 0; l < 4; l++) begin
+    foreach (group[l]) begin
       register_check({3'(group[l] / 128), 10'h200, 3'((group[l] / 32) % 4)});
     end
+    if (lane_drops[0] == 0) fail("no record was dropped in lane 0 of cluster 0");
     register_check({3'd4, 13'h1000});
     ring_start(1'b0, {3'd4, 13'h1001}, 32'h0, tag);
     ring_wait(tag, 400, answer, answered);
     if (!answered || answer.data == 32'd0) fail("no record was held behind an earlier one");
   endtask
+
+  localparam int LATE_FIRST = 300;
 
   task automatic run_refill();
     channel_config_t settings;
@@ -1363,37 +1456,44 @@ module rc_tb;
     settings.reflected   = 8'd255;
     settings.signal_type = 2'd0;
     setup_channel(reflected, settings);
+    // pilot with its wide early tap three chips ahead of the prompt
     near = 38;
+    settings.wide        = 8'd200;
     settings.reflected   = 8'd0;
     settings.signal_type = 2'd3;
     setup_channel(near, settings);
 
-    // late refills
-    late = 300;
-    settings = random_config(late, seed);
-    settings.window      = 6'd28;
-    settings.fraction    = 32'h0;
-    settings.code_rate   = 32'd167_772_160;
-    settings.reflected   = 8'd16;
-    settings.signal_type = 2'd0;
-    setup_channel(late, settings);
-    fill_hold[late] = 1'b1;
+    // Late refills. Seven channels of one cluster have their fills held and
+    // then released together, which is more than the cluster's fill credits.
+    for (late = LATE_FIRST; late < LATE_FIRST + 7; late++) begin
+      settings = random_config(late, seed);
+      settings.window      = 6'(28 - 3 * (late - LATE_FIRST));
+      settings.fraction    = 32'h0;
+      settings.code_rate   = 32'd167_772_160;
+      settings.reflected   = 8'd16;
+      settings.signal_type = 2'd0;
+      setup_channel(late, settings);
+      fill_hold[late] = 1'b1;
+    end
     write_shape(4'b1001);
     wait_commands();
+    branches_done = 0;
     fork
-      feed_words(384, 164);
       begin
-        wait_block(2);
-        wait_until(block_start[2] + BLOCK_CYCLES + 2000);
-        fill_hold[late] = 1'b0;
-        while (fill_held.size() > 0) begin
-          fill_t fill;
-          fill     = fill_held.pop_front();
-          fill.due = cycle + 10;
-          fill_queue.push_back(fill);
-        end
+        feed_words(384, 164);
+        branches_done++;
       end
-    join
+    join_none
+    wait_block(2);
+    wait_until(block_start[2] + BLOCK_CYCLES + 2000);
+    for (late = LATE_FIRST; late < LATE_FIRST + 7; late++) fill_hold[late] = 1'b0;
+    while (fill_held.size() > 0) begin
+      fill_t fill;
+      fill     = fill_held.pop_front();
+      fill.due = cycle + 10;
+      fill_queue.push_back(fill);
+    end
+    join_branches(1);
     drain();
   endtask
 
@@ -1412,7 +1512,10 @@ module rc_tb;
     settings.carrier_phase = 32'h2000_0000;
     settings.code_rate     = 32'd0;
     settings.length        = 12'd13;
-    settings.signal_type   = 2'd0;
+    // An L1C pilot held off the BOC(6,1) chips, so that only the BOC(1,1) I
+    // sums saturate and each tap's flag rests on one accumulator.
+    settings.signal_type   = 2'd3;
+    settings.segment       = 6'd15;
     setup_channel(saturating, settings);
 
     two = 70;
@@ -1440,28 +1543,39 @@ module rc_tb;
     setup_channel(renewed, settings);
     wait_commands();
 
+    // The shape table is not cleared by reset, so every type is written
+    // before the first record reads it.
+    write_shape(4'b1111);
+    branches_done = 0;
     fork
-      write_shape(4'b1111);
-      feed_words(13 * 64, 164);
       begin
-        // taps changed mid-stream
-        for (int block = 0; block < 12; block++) begin
-          wait_block(block);
-          wait_until(block_start[block % 8] + 5000);
-          if (block % 2 == 1) send_command(taps_command(two, 8'(3 + block), 8'(20 + 2 * block), 8'(21 * block)));
-          if (block % 3 != 0) send_command(taps_command(three, 8'(10 + block), 8'(30 + block), 8'(255 - 9 * block)));
-          if (block == 5) send_command(taps_command(pilot, 8'd16, 8'd48, 8'd255));
-          if (block == 4) begin
-            settings = random_config(renewed, seed + 1);
-            send_command(command(OP_CARRIER_FREQ, renewed, {16'd0, settings.carrier_freq}));
-            send_command(code_phase_command(renewed, settings.fraction, settings.window, settings.segment));
-            send_command(chips_command(renewed, 1'b0, chip_half(renewed, 1000)));
-            send_command(chips_command(renewed, 1'b1, chip_half(renewed, 1032)));
-            send_command(setup_command(renewed, 12'd1, 2'd2, 1'b1));
-          end
-        end
+        feed_words(13 * 64, 164);
+        branches_done++;
       end
-    join
+    join_none
+
+    // taps changed mid-stream
+    for (int block = 0; block < 12; block++) begin
+      wait_block(block);
+      wait_until(block_start[block % 8] + 5000);
+      if (block == 9) send_command(taps_command(two, 8'd40, 8'd28, 8'd12));
+      else if (block % 2 == 1) send_command(taps_command(two, 8'(3 + block), 8'(20 + 2 * block), 8'(21 * block)));
+      if (block % 3 != 0) send_command(taps_command(three, 8'(10 + block), 8'(30 + block), 8'(255 - 9 * block)));
+      if (block == 5) send_command(taps_command(pilot, 8'd16, 8'd48, 8'd255));
+      if (block == 4) begin
+        settings = random_config(renewed, seed + 1);
+        send_command(command(OP_CARRIER_FREQ, renewed, {16'd0, settings.carrier_freq}));
+        send_command(code_phase_command(renewed, settings.fraction, settings.window, settings.segment));
+        send_command(chips_command(renewed, 1'b0, chip_half(renewed, 1000)));
+        send_command(chips_command(renewed, 1'b1, chip_half(renewed, 1032)));
+        send_command(command(OP_CODE_RATE, renewed, {16'd0, settings.code_rate}));
+        send_command(taps_command(renewed, settings.narrow, settings.wide, settings.reflected));
+        send_command(weights_command(renewed, settings.rho, settings.beta));
+        send_command(loop_command(renewed, settings.shift, settings.iterations, settings.tau));
+        send_command(setup_command(renewed, 12'd1, 2'd2, 1'b1));
+      end
+    end
+    join_branches(1);
     drain();
   endtask
 
@@ -1469,6 +1583,21 @@ module rc_tb;
     longint      time_to_send;
     logic [63:0] word;
   } timed_command_t;
+
+  localparam int BANK_WRITE_CHANNEL  = 35;
+  localparam int SWEEP_LANE_FIRST    = 384 + 64;
+  localparam int STATE_WRITE_CHANNEL = 384 + 25;
+
+  // register writes at slot phases
+  task automatic register_writes_at_phases();
+    for (int block = 1; block < 6; block++) begin
+      wait_block(block);
+      wait_until(slot_start(block, BANK_WRITE_CHANNEL % 32) - 200 + 90 * block);
+      register_write(bank_address(BANK_WRITE_CHANNEL, 1, 0), 32'h0100_0000 * block + 32'h1234);
+      wait_until(slot_start(block, STATE_WRITE_CHANNEL % 32) + SLOT_CYCLES + 40 + 30 * block);
+      register_write({3'd4, 2'b01, 9'(STATE_WRITE_CHANNEL), 2'd2}, 32'h4000_3000 + 32'(block));
+    end
+  endtask
 
   task automatic run_commands();
     int             group [$];
@@ -1481,15 +1610,16 @@ module rc_tb;
     int             channel;
     int             index;
     longint         start;
-    group   = '{35, 128 + 64 + 9, 256 + 96 + 17, 384 + 25};
+    int             sweep [$];
+    group   = '{BANK_WRITE_CHANNEL, 128 + 64 + 9, 256 + 96 + 17, STATE_WRITE_CHANNEL};
+    for (int slot = 0; slot < 32; slot++) sweep.push_back(SWEEP_LANE_FIRST + slot);
     offsets = '{-60, -20, 0, 6, 14, 30, 48, 63, 70, 130, 250, 318, 326, 340, 360, 380, 400, 430,
                 -40, 10, 100, 300};
     opcodes = '{OP_CARRIER_FREQ, OP_CODE_RATE, OP_CARRIER_PHASE, OP_CODE_PHASE, OP_TAPS,
                 OP_SETUP, OP_CHIPS};
-    fork
-      write_shape(4'b0011);
-      setup_group(group, 12'd1, 2);
-    join
+    setup_group(group, 12'd1, 2);
+    setup_group(sweep, 12'd1, 2);
+    write_shape(4'b0011);
 
     // every opcode, including unknown ones
     send_command(command(OP_NOP, 3, 48'h0));
@@ -1497,52 +1627,67 @@ module rc_tb;
     send_command(command(4'hF, 500, 48'h2));
     wait_commands();
 
+    branches_done = 0;
     fork
-      feed_words(7 * 64, 164);
-      for (int block = 1; block < 6; block++) begin
-        wait_block(block);
-        events.delete();
-
-        // cluster commands at every phase of the slot
-        for (int k = 1; k < 4; k++) begin
-          channel = group[k];
-          start   = slot_start(block, channel % 32);
-          value   = mix(64'(block * 16 + k + seed));
-          index   = block * 3 + k;
-          opcode  = opcodes[index % 7];
-          case (opcode)
-            OP_TAPS:       value = taps_command(channel, value[7:0] % 40, value[15:8] % 80, value[23:16]);
-            OP_SETUP:      value = setup_command(channel, 12'd1, 2'(index % 2), 1'b1);
-            OP_CHIPS:      value = chips_command(channel, lane_state[channel].chan[5], value[31:0]);
-            OP_CODE_RATE:  value = command(OP_CODE_RATE, channel, {16'd0, 32'd71_000_000 + 32'(value[19:0])});
-            OP_CODE_PHASE: value = code_phase_command(channel, value[31:0], value[37:32], 6'(value[45:40] % 33));
-            default:       value = command(opcode, channel, value[47:0]);
-          endcase
-          events.push_back('{start + offsets[index % offsets.size()] - 3, value});
-        end
-
-        // engine commands near the estimator
-        start = slot_start(block, group[1] % 32) + SLOT_CYCLES + 64;
-        events.push_back('{start + 20 * block, weights_command(group[1], 16'(9000 + 500 * block), 16'(3000 + 100 * block))});
-        start = slot_start(block, group[2] % 32) + SLOT_CYCLES + 64;
-        events.push_back('{start + 15 * block + 5, loop_command(group[2], 4'(block % 4), 2'(block % 4), 12'(700 * block))});
-        events.sort(x) with (x.time_to_send);
-        foreach (events[i]) begin
-          wait_until(events[i].time_to_send);
-          send_command(events[i].word);
-        end
+      begin
+        feed_words(7 * 64, 164);
+        branches_done++;
       end
       begin
-        // register writes at slot phases
-        for (int block = 1; block < 6; block++) begin
-          wait_block(block);
-          wait_until(slot_start(block, group[0] % 32) - 200 + 90 * block);
-          register_write(bank_address(group[0], 1, 0), 32'h0100_0000 * block + 32'h1234);
-          wait_until(slot_start(block, group[3] % 32) + SLOT_CYCLES + 40 + 30 * block);
-          register_write({3'd4, 2'b01, 9'(group[3]), 2'd2}, 32'h4000_3000 + 32'(block));
+        register_writes_at_phases();
+        branches_done++;
+      end
+    join_none
+
+    for (int block = 1; block < 6; block++) begin
+      wait_block(block);
+      events.delete();
+
+      // cluster commands at every phase of the slot
+      for (int k = 1; k < 4; k++) begin
+        channel = group[k];
+        start   = slot_start(block, channel % 32);
+        value   = mix(64'(block * 16 + k + seed));
+        index   = block * 3 + k;
+        opcode  = opcodes[index % 7];
+        case (opcode)
+          OP_TAPS:       value = taps_command(channel, value[7:0] % 40, value[15:8] % 80, value[23:16]);
+          OP_SETUP:      value = setup_command(channel, 12'd1, 2'(index % 2), 1'b1);
+          OP_CHIPS:      value = chips_command(channel, lane_state[channel].chan[5], value[31:0]);
+          OP_CODE_RATE:  value = command(OP_CODE_RATE, channel, {16'd0, 32'd71_000_000 + 32'(value[19:0])});
+          OP_CODE_PHASE: value = code_phase_command(channel, value[31:0], value[37:32], 6'(value[45:40] % 33));
+          default:       value = command(opcode, channel, value[47:0]);
+        endcase
+        events.push_back('{start + offsets[index % offsets.size()] - 3, value});
+      end
+
+      // Each slot of one lane gets its carrier phase command 3 cycles later
+      // than the slot before, so that one meets its own swap-in read, and
+      // its weights command 8 cycles later, so that one meets its record's
+      // state write in the engine.
+      if (block == 2 || block == 3) begin
+        foreach (sweep[slot]) begin
+          start = slot_start(block, slot);
+          value = mix(64'(block * 32 + slot));
+          events.push_back('{start - 48 + 3 * slot + block - 2 - 3,
+                             command(OP_CARRIER_PHASE, sweep[slot], {16'd0, value[31:0]})});
+          events.push_back('{start + SLOT_CYCLES + 8 * slot + 4 * (block - 2),
+                             weights_command(sweep[slot], 16'(10000 + 37 * slot), 16'(4000 + 11 * slot))});
         end
       end
-    join
+
+      // engine commands near the estimator
+      start = slot_start(block, group[1] % 32) + SLOT_CYCLES + 64;
+      events.push_back('{start + 20 * block, weights_command(group[1], 16'(9000 + 500 * block), 16'(3000 + 100 * block))});
+      start = slot_start(block, group[2] % 32) + SLOT_CYCLES + 64;
+      events.push_back('{start + 15 * block + 5, loop_command(group[2], 4'(block % 4), 2'(block % 4), 12'(700 * block))});
+      events.sort(x) with (x.time_to_send);
+      foreach (events[i]) begin
+        wait_until(events[i].time_to_send);
+        send_command(events[i].word);
+      end
+    end
+    join_branches(2);
     drain();
     foreach (group[k]) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -1683,7 +1828,7 @@ module rc_tb;
 
     case (test_name)
       "workload":     watchdog_cycles = 120_000;
-      "integrations": watchdog_cycles = 200_000;
+      "integrations": watchdog_cycles = 260_000;
       default:        watchdog_cycles = 160_000;
     endcase
 
