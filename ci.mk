@@ -44,20 +44,22 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sources, bench and lock at every level
+# Lock, design, bench, coverage and mutants at every level
 ci-signoff:
 	@mkdir -p $(CI_OUT)
 	@$(foreach level,$(CI_LEVELS),\
 		$(call ci_step,signoff-$(level),\
-			signoff run signoff/$(level).toml --only lock$(comma)design$(comma)bench --out build/signoff-ci-$(level));)
+			signoff run signoff/$(level).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff-ci-$(level));)
 
-# Full-size layout through detailed routing, partitions first. The top is
-# laid out against the routed partitions, which are built to their GDS.
+# Full-size layout through the final stage, partitions first. The top is
+# laid out against the routed partitions, which are built to their GDS. Each
+# step fails on a router rule, an unrouted net, an illegal macro, a loose
+# supply or negative slack at either corner.
 ci-flow:
 	@mkdir -p $(CI_OUT)
 	@$(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),\
 		$(call ci_step,flow-$(level)-r$(rev),\
-			$(MAKE) --no-print-directory route LEVEL=$(level) REV=$(rev));))
+			$(MAKE) --no-print-directory final LEVEL=$(level) REV=$(rev));))
 
 # Last netlist of each level against the RTL, and the check on its bad case
 .PHONY: ci-equiv
