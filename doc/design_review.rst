@@ -22,7 +22,8 @@ broken by a small margin or an outcome is left unstated.
 ===========
 
 The table below lists the findings. The last column names the test or run
-that covers each, and says where that has not run yet.
+that covers each. Every bench run named passes, and the column says where a
+check has not run.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +53,9 @@ that covers each, and says where that has not run yet.
      - medium
      - One overflow flag per tap, a 12-bit block count (1 to 4,095 blocks),
        and a fixed record layout, now 640 bits (plan, section 4.5).
-     - Bench run with 2- and 3-block integrations against the model. The
-       4,095-block end of the range (50 million cycles) is not simulated.
+     - Bench run ``integrations`` (2- and 3-block integrations against the
+       model), and the lane unit test, which integrates one channel over
+       4,095 blocks.
    * - R3
      - A 2-block integration dumps A1+A2 at block 2 without a write-back, so
        at block 3 the lane reloads A1 with count 1 and all later records are
@@ -62,8 +64,7 @@ that covers each, and says where that has not run yet.
      - On a dump the lane writes both words back with count and flags at
        zero, a count of zero loads zero accumulators, and the reset sweep
        clears all counts.
-     - Bench run with 2- and 3-block integrations over at least three
-       records per channel, against the model.
+     - Bench run ``integrations``, at least three records a channel.
    * - R4
      - A frequency command reads the carrier word at cycle t, the swap-in of
        that channel reads it at t+1 and the command writes at t+2, so the
@@ -74,8 +75,8 @@ that covers each, and says where that has not run yet.
        or while its record is in the engine. Commands and register writes to
        it are held, a started read-modify-write delays its swap-in, and
        lane-written phases and command-written rates sit in separate banks.
-     - Bench run with commands and register writes at each phase of a slot
-       and while records are in the engine.
+     - Bench run ``commands``, with a sweep over 32 slot phases and writes
+       while records are in the engine.
    * - R5
      - The ring node drops a request on a ring reset, the core side finishes
        it later, and its acknowledge is taken for the first access after the
@@ -86,8 +87,7 @@ that covers each, and says where that has not run yet.
        request to fall after its reset, the core reset is stretched to 32 core
        cycles (over two ring cycles), and the ring node ends an outstanding
        access with error status on a core reset.
-     - Bench runs with each reset alone in mid-access, each followed by an
-       access in the first cycle after the reset ends.
+     - Bench runs ``core_reset`` and ``ring_reset``.
    * - R6
      - Lanes waiting with their clock gated never see the synchronous reset,
        and channel enables, block counts and partial sums stay in SRAM. After
@@ -96,16 +96,14 @@ that covers each, and says where that has not run yet.
      - Lane clock gates are open while ``rst_n`` is asserted, and the reset
        sweep clears all counts and enables before the first slot, with
        ``cmd_ready`` low until it is done. A core reset stops all channels.
-     - Four-state reset simulation, and a bench run with a core reset in
-       mid-traffic in which no record appears until channels are set up
-       again.
+     - Four-state reset check, and bench run ``core_reset``.
    * - R7
      - The estimator places the modeled reflection at each tap, but the
        spacings and the reflected offset lived only in the cluster.
      - medium
      - Each record carries the offsets and signal type it was formed with
        (S3), and the engine needs no copy of them.
-     - Bench run with spacing and offset changes during integrations.
+     - Bench run ``integrations``.
    * - R8
      - With wide early at +0.5 chip, the leading tap leaves half A while wide
        late and the reflected tap at -1.0 chip still read it. The refill
@@ -114,15 +112,15 @@ that covers each, and says where that has not run yet.
      - medium
      - A half is requested only once the trailing tap (the lowest chip index
        of the six) has left it.
-     - Bench run with the reflected tap at its largest offset across a half
-       crossing, against the model.
+     - Bench runs ``refill`` and ``workload`` (every channel's prompt crosses
+       into half B).
    * - R9
      - A west port register, a 5-stage pipeline and an east port register
        make 7 cycles against the limit of 6.
      - low
      - Five registers in all, port registers included, and each cluster gets
        each word 3 cycles after the west port register.
-     - Workload figure ``forward_latency_cycles``, 6 or less.
+     - Workload figure ``forward_latency_cycles``: 5.
    * - S1
      - A channel given to a new satellite inherited the old block count,
        partial sums and smoothed tap history.
@@ -130,13 +128,14 @@ that covers each, and says where that has not run yet.
      - SETUP clears the block count and flags in the cluster and the tap
        history's valid flag in the engine. The reset sweep clears the engine's
        memories.
-     - Bench run with a new satellite on a channel in use.
+     - Bench run ``integrations`` (a full hand-over in mid-integration).
    * - S2
      - One correlation shape served four signal types whose shapes differ.
      - medium
      - The shape table holds four shapes of 64 steps, selected by the signal
        type that each record carries, and interpolates by the stored slope.
-     - Bench run with a shape table for each signal type.
+     - Bench run ``integrations``, with the table written for all four
+       types.
    * - S3
      - Tap settings changed in mid-integration, and one record mixed two
        spacings, and the engine modeled it with spacings that the record had
@@ -146,7 +145,7 @@ that covers each, and says where that has not run yet.
        0), and each record carries the narrow, wide and reflected offsets and
        the signal type it was formed with. The record grew to 5 beats of 128
        bits, and the engine needs no spacing table.
-     - Bench run with spacing and offset changes during integrations.
+     - Bench run ``integrations`` (offsets changed during integrations).
    * - S4
      - The shape table stood turned a quarter turn, which a FinFET process
        does not allow.
@@ -160,7 +159,8 @@ that covers each, and says where that has not run yet.
      - high
      - The head of the dump queue waits while an earlier record of its
        channel is in the engine, until that record's last write-back.
-     - Bench run with back-to-back records of one channel.
+     - Bench run ``backpressure`` (held records of one channel, chained in
+       the model).
    * - S6
      - After a ring reset, a late acknowledge of the access that the core side
        was still finishing could match the tag of the next access.
@@ -168,7 +168,9 @@ that covers each, and says where that has not run yet.
      - The core side drives a busy level, synchronized into the ring domain
        with a reset value of busy, and the ring node sends no request until it
        sees busy low.
-     - Bench run with a ring reset and a late acknowledge.
+     - Bench run ``ring_reset``, whose next access reuses the cut access's
+       tag. Mutants of the tag survive, because the busy level alone keeps
+       every late acknowledge out.
    * - T1
      - The shape-table register (interface specification, section 3.2) has
        address bits ``[7:1]``, 7 bits for a 256-word table. Words 128 to 255,
@@ -249,5 +251,4 @@ that covers each, and says where that has not run yet.
      - low
      - The ring registers close chain 15 behind a lockup latch, so shift
        crosses from ``clk_core`` to ``clk_ring`` only.
-     - Flat timing in ``shift`` at the fast corner, and the scan shift
-       simulation.
+     - Scan shift check (passes). Flat timing in ``shift`` has not run.

@@ -1086,7 +1086,7 @@ four-state reset            no valid, ready, credit, request or grant at any
 flat timing                 setup and hold are met across the whole hierarchy
                             in both modes, at the slow and fast corners, on
                             the routed netlists and parasitics of all levels
-utilization                 each partition is at most 61.6% in the first
+utilization                 each partition is at most 60% in the first
                             revision and 66% in the second
 channel widths              each channel, gap and margin of the top is at most
                             12 um wide
@@ -1106,7 +1106,31 @@ sides, scan chains and routing layers.
 11.3 Status
 -----------
 
-None of these checks has run yet. The testbench, the reference model and the
-check scripts are being written, and no level has been routed. The only
-figures measured for sections 7 to 10 are the two synthesis results of
-section 10.3. The other figures there are derived or are targets.
+The table below gives what has run and what has not. Figures name the run
+record or the check that gave them.
+
+==========================  ===================================================
+Check                       Result
+==========================  ===================================================
+testbench, Verilator        8 runs pass at every level in the sign-off
+                            tool's build, 24 s together; workload figures
+                            21,333 and 5 (run record 002 and later runs)
+testbench, four-state       8 runs pass
+lane unit test              4,095 blocks integrated and saturated, passes
+coverage                    100% of lines at every level, branches 99.5% to
+                            100%, with no exclusion
+mutants                     27 of 30 in the cluster and the engine, 24 of 30
+                            at the top against 26 (listed in the pending
+                            list with the survivors)
+equivalence                 every level's placed netlist proved equal to its
+                            RTL in the first revision
+four-state reset            passes, 78 controls known from reset release
+scan shift                  passes on every chain of every level and
+                            revision, on the placed netlists
+SLVT share                  5.2% to 9.2% at every level
+channel widths, kept pins   pass in both revisions
+estimator loop              11 cycles at most, passes
+flat timing                 not run yet
+whole sign-off runs         timing and layout groups only, on the cluster and
+                            the engine in the first revision (run record 003)
+==========================  ===================================================
