@@ -32,6 +32,9 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # pnr_run: $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -log $(2) $(1) > /dev/null
 
+# Flat timing of the whole hierarchy runs in the layout tool's own timer.
+TIMER := $(PNR)
+
 # -----------------------------------------------------------------------------
 # Simulation and equivalence
 # -----------------------------------------------------------------------------
