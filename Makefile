@@ -8,8 +8,16 @@ REV   ?= 1
 include tools/tools.mk
 
 OUT      := build/$(LEVEL)_r$(REV)
-SDC      ?= constraints/$(LEVEL).sdc
-VIEWS_SDC ?= constraints/$(LEVEL).views.sdc
+
+# The constraints follow LEVEL unless given on the command line. An exported
+# value from a parent make would otherwise lay out every level of a CI step
+# under the first level's SDC.
+ifneq ($(origin SDC),command line)
+SDC := constraints/$(LEVEL).sdc
+endif
+ifneq ($(origin VIEWS_SDC),command line)
+VIEWS_SDC := constraints/$(LEVEL).views.sdc
+endif
 SETTINGS := flow/$(LEVEL).tcl
 
 RTL_FILES := rtl/rc_pkg.sv $(filter-out rtl/rc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -58,7 +66,7 @@ stamp = mkdir -p $(@D)/reports; \
 FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan pdn scan global stitch place picture partitions clean FORCE
-.PHONY: cts groute route final views gds
+.PHONY: cts groute route final views layout gds signoff
 .PHONY: equiv test-equiv
 .DELETE_ON_ERROR:
 all: place
@@ -70,13 +78,14 @@ scan:      $(OUT)/4_scan.odb
 global:    $(OUT)/5_global.odb
 stitch:    $(OUT)/6_stitched.odb
 place:     $(OUT)/7_placed.def $(if $(PARTITIONS),,$(OUT)/7_placed.lef)
-picture:   $(OUT)/7_placed.png
+picture:   $(OUT)/7_placed.png $(if $(wildcard $(OUT)/11_final.def),$(OUT)/11_final.png)
 cts:       $(OUT)/8_cts.odb
 groute:    $(OUT)/9_groute.odb
-route:     $(OUT)/10_route.odb
-final:     $(OUT)/11_final.odb $(if $(PARTITIONS),,views)
+route:     $(OUT)/10_route.odb $(OUT)/10_route.checked
+final:     $(OUT)/11_final.odb $(if $(PARTITIONS),,views) $(OUT)/11_final.checked
 views:     $(OUT)/11_final.lef
-gds:       place final $(OUT)/11_final.gds
+layout:    place $(OUT)/11_final.odb $(if $(PARTITIONS),,views) $(OUT)/11_final.gds
+gds:       layout final
 
 # -----------------------------------------------------------------------------
 # 1 Synthesis
@@ -91,10 +100,11 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.stamp
 # 2 to 7 Layout through detailed placement
 # -----------------------------------------------------------------------------
 # The top is laid out against the routed partitions' views and streamed with
-# their GDS, so each partition is built to its GDS first.
+# their GDS, so each partition is built to its GDS first. A partition that
+# fails its own checks still hands its views on, and fails in its own build.
 ifneq ($(PARTITIONS),)
 partitions:
-	$(foreach p,$(PARTITIONS),$(MAKE) gds LEVEL=$(p) REV=$(REV) \
+	$(foreach p,$(PARTITIONS),$(MAKE) layout LEVEL=$(p) REV=$(REV) \
 	    SDC=$(subst $(LEVEL),$(p),$(SDC)) VIEWS_SDC=$(subst $(LEVEL),$(p),$(VIEWS_SDC)) &&) true
 
 $(PARTITION_VIEWS) $(PARTITION_GDS): partitions ;
@@ -180,6 +190,21 @@ $(OUT)/11_final.lef $(OUT)/11_final.lib $(OUT)/11_final_fast.lib $(OUT)/11_final
 	    VIEW_CORNER=$(corner) $(call pnr_run,flow/views.tcl,$(OUT)/11_views_$(corner).log) &&) true
 
 # -----------------------------------------------------------------------------
+# Layout checks
+# -----------------------------------------------------------------------------
+# Router rules, unrouted nets, placement, macros and supply after the route,
+# and slack at both corners as well after the final stage. A failing check
+# fails the build, and the layout stays for inspection.
+CHECK_HOOKS := tools/check_hooks.tcl
+
+$(OUT)/%.checked: $(OUT)/%.odb flow/check_layout.tcl $(CHECK_HOOKS)
+	@env CHECK_STAGE=$* CHECK_HOOKS=$(CHECK_HOOKS) $(call pnr_run,flow/check_layout.tcl,$(OUT)/$*_check.log); \
+	status=$$?; \
+	cat $(OUT)/reports/$*_check.rpt; \
+	if [ $$status -eq 0 ]; then touch $@; else echo "$(LEVEL) r$(REV) $*: layout checks fail, see $(OUT)/$*_check.log"; fi; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # GDS
 # -----------------------------------------------------------------------------
 # The kit draws no fakeram macro, so those cells stay empty in the stream.
@@ -227,8 +252,34 @@ test-equiv: $(OUT)/1_synth.v $(OUT)/$(STAGE).v
 # -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
-$(OUT)/7_placed.png: $(OUT)/7_placed.def flow/picture.tcl
-	$(PICTURE) -log $(OUT)/picture.log flow/picture.tcl > /dev/null
+# Sixteen colours keep a picture under 300 KB for a README.
+$(OUT)/%.png: $(OUT)/%.def flow/picture.tcl
+	env STAGE=$* $(PICTURE) -log $(OUT)/$*_picture.log flow/picture.tcl > /dev/null
+	convert $@ -colors 16 PNG8:$@
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level from a clean build to GDS and a whole sign-off run on each,
+# partitions first and one at a time, then the project's own checks. Every
+# run goes ahead past a failure, and the target fails at the end if any did.
+SIGNOFF_LEVELS := rc_cluster rc_engine rhone_corr
+SIGNOFF_REVS   := 1 2
+
+signoff:
+	@failed=0; \
+	for rev in $(SIGNOFF_REVS); do \
+		for level in $(SIGNOFF_LEVELS); do \
+			$(MAKE) --no-print-directory clean LEVEL=$$level REV=$$rev; \
+			$(MAKE) --no-print-directory layout LEVEL=$$level REV=$$rev \
+				SDC=constraints/$$level.sdc VIEWS_SDC=constraints/$$level.views.sdc \
+				|| { failed=1; echo "signoff: $$level r$$rev has no layout"; continue; }; \
+			signoff run signoff/$$level.toml -D rev=$$rev --out build/signoff-$$level-r$$rev \
+				|| { failed=1; echo "signoff: $$level r$$rev fails"; }; \
+		done; \
+	done; \
+	$(MAKE) --no-print-directory -k checks || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(OUT)

@@ -10,13 +10,14 @@ TCLSH        := tclsh
 SCAN_CHECKS := $(foreach rev,$(CHECK_REVS),$(foreach level,$(CHECK_LEVELS),check-scan-$(level)-r$(rev)))
 
 .PHONY: checks check-reset-x check-scan $(SCAN_CHECKS) check-slvt check-channels \
-	check-pins check-estimator-loop
+	check-pins check-estimator-loop check-flat
 .PHONY: checks-bad check-reset-x-bad check-scan-bad check-slvt-bad check-channels-bad \
-	check-pins-bad check-estimator-loop-bad
+	check-pins-bad check-estimator-loop-bad check-flat-bad
 
 # Each check runs all its items before it fails, and 'make -k checks' runs
 # every check past a failing one.
-checks: check-reset-x check-scan check-slvt check-channels check-pins check-estimator-loop
+checks: check-reset-x check-scan check-slvt check-channels check-pins check-estimator-loop \
+	check-flat
 
 # -----------------------------------------------------------------------------
 # Four-state reset run of the top-level RTL
@@ -94,13 +95,26 @@ check-estimator-loop:
 		$(TCLSH) checks/estimator_loop.tcl
 
 # -----------------------------------------------------------------------------
+# Flat timing of the whole hierarchy
+# -----------------------------------------------------------------------------
+FLAT_MACROS := $(MACROS_rc_cluster) $(MACROS_rc_engine)
+
+check-flat:
+	@status=0; \
+	for rev in $(CHECK_REVS); do \
+		env REV=$$rev CHECK_OUT=$(CHECKS_OUT)/flat_r$$rev FLAT_MACROS="$(FLAT_MACROS)" \
+			TIMER="$(TIMER)" $(TCLSH) checks/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Each check on its bad case
 # -----------------------------------------------------------------------------
 # A bad-case target succeeds only when its check judges the case a failure
 # (exit 1) and names the fault. A check that cannot run exits 2, which fails
 # the target as well.
 checks-bad: check-reset-x-bad check-scan-bad check-slvt-bad check-channels-bad \
-	check-pins-bad check-estimator-loop-bad
+	check-pins-bad check-estimator-loop-bad check-flat-bad
 
 # expect_failure: $(call expect_failure,LOG,PATTERN,COMMAND)
 expect_failure = $(3) > $(1) 2>&1; status=$$?; \
@@ -160,3 +174,11 @@ check-estimator-loop-bad:
 		LOOP_REPLACE=rtl/rc_engine.sv=tests/cases/estimator_loop_slow_engine.sv \
 		SIMULATOR="$(call sim_run,$(CHECKS_OUT)/loop_bad/files.f,estimator_loop_harness)" \
 		$(TCLSH) checks/estimator_loop.tcl)
+
+# top constraints with the core clock 10% short, on the first revision
+check-flat-bad:
+	@mkdir -p $(CHECKS_OUT)/flat_bad
+	@$(TCLSH) tests/cases/make_short_period.tcl constraints/rhone_corr.sdc $(CHECKS_OUT)/flat_bad/short_period.sdc
+	@$(call expect_failure,$(CHECKS_OUT)/flat_bad.log,^FAIL  func slow setup, \
+		env REV=1 CHECK_OUT=$(CHECKS_OUT)/flat_bad FLAT_SDC=$(CHECKS_OUT)/flat_bad/short_period.sdc \
+		FLAT_MACROS="$(FLAT_MACROS)" TIMER="$(TIMER)" $(TCLSH) checks/flat_timing.tcl)

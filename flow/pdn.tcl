@@ -42,8 +42,11 @@ if {[llength $::env(PARTITIONS)]} {
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+    # The channel straps stop a halo short of each partition. Ending them at
+    # its edge left no room below the partition's M5 pins, and the router
+    # failed 700 times there on spacing to the strap ends.
     define_pdn_grid -name partitions -voltage_domains CORE -macro \
-        -cells $::env(PARTITIONS) -grid_over_boundary
+        -cells $::env(PARTITIONS) -grid_over_boundary -halo $macro_halo
     add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
     add_pdn_connect -grid partitions -layers {M7 M8}

@@ -1,11 +1,25 @@
 # =============================================================================
-# picture.tcl : picture of the placed level
+# picture.tcl : picture of a placed or routed level
 # =============================================================================
 
 source flow/common.tcl
-read_def $out/7_placed.def
+set stage $::env(STAGE)
+read_def $out/$stage.def
 
-# Cells and macros only: the supply straps would cover them.
-save_image -resolution 0.25 \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $out/7_placed.png
+# About 800 pixels across. A routed partition shows cells and macros only,
+# since at that scale its wires cover everything. The top keeps its signal
+# wires, which show the channels between the partitions' abstracts.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set hidden {Nets/Power Nets/Ground {Instances/Physical/Fill cell}}
+if {$stage ne "7_placed"} {
+    lappend hidden Misc/Instances/Names
+    if {![llength $::env(PARTITIONS)]} {
+        lappend hidden Nets/Signal Nets/Clock
+    }
+}
+set options {}
+foreach option $hidden {
+    lappend options -display_option [list $option false]
+}
+save_image -resolution [expr {$width / 800.0}] {*}$options $out/$stage.png
