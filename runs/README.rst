@@ -19,13 +19,21 @@ P1    rc_cluster   1     placement    +4.7 ps    0          -7.8 ps    n/a      
 P2    rc_engine    1     placement    -48.4 ps   -8,290 ps  -7.9 ps    n/a       n/a    4,967       001
 P3    rhone_corr   1     placement    +55.4 ps   0          -8.1 ps    n/a       n/a    2,706       none
 P4    rc_engine    1     placement    +8.1 ps    0          -8.2 ps    n/a       n/a    5,030       001
-B1    rhone_corr   n/a   bench        7 of 8 runs fail                                             002
-F1    rc_cluster   1     final        +3.5 ps    0          +4.0 ps    0         0      9,563       003
-F2    rc_cluster   2     final        +12.2 ps   0          +7.6 ps    0         0      9,569       003
-F3    rc_engine    1     final        +11.6 ps   0          +6.6 ps    0         0      5,524       003
-F4    rc_engine    2     final        +12.2 ps   0          +7.8 ps    0         0      5,511       003
+B1    rhone_corr   n/a   bench        n/a        n/a        n/a        n/a       n/a    n/a         002
+F1    rc_cluster   1     final        +3.5 ps    0          +4.0 ps    679       0      9,563       003
+F2    rc_cluster   2     final        +12.2 ps   0          +7.6 ps    223       0      9,569       003
+F3    rc_engine    1     final        +11.6 ps   0          +6.6 ps    2         0      5,524       003
+F4    rc_engine    2     final        +12.2 ps   0          +7.8 ps    10        0      5,511       003
 G1    rhone_corr   1     global rt.   +21.8 ps   0          +10.3 ps   26,929    n/a    n/a         004
+D1    rhone_corr   1     detail rt.   n/a        n/a        n/a        55        689    n/a         004
+D2    rhone_corr   2     detail rt.   n/a        n/a        n/a        n/a       269    n/a         004
+F5    rc_cluster   1     final        +7.8 ps    0          +7.2 ps    1,302     0      9,579       005
+F6    rhone_corr   1     final        +14.4 ps   0          +9.4 ps    1         0      3,183       005
+F7    rhone_corr   2     final        +10.6 ps   0          +10.5 ps   39        0      3,509       005
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
-so their hold column is negative by design.
+so their hold column is negative by design. The overflow of a final run is
+that of its first global route; every detailed route after it closed. B1
+is the first bench run on the full RTL, in which seven of the eight runs
+failed.
