@@ -226,9 +226,10 @@ $(OUT)/11_final.gds: $(OUT)/11_gds.stamp
 # -----------------------------------------------------------------------------
 # Equivalence with the RTL
 # -----------------------------------------------------------------------------
-# STAGE names the stage whose netlist is checked. The top is checked with its
-# partitions as black boxes, and each partition at its own level.
-STAGE ?= 7_placed
+# STAGE names the stage whose netlist is checked, the routed one unless given.
+# The top is checked with its partitions as black boxes, and each partition at
+# its own level.
+STAGE ?= 11_final
 
 $(OUT)/%.v: $(OUT)/%.odb flow/netlist.tcl
 	env STAGE=$* $(call pnr_run,flow/netlist.tcl,$(OUT)/$*_netlist.log)
