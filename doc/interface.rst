@@ -61,9 +61,38 @@ Bits       Field     Meaning
 A packet whose node is 5 and whose done bit is 0 is taken by this block. It
 is returned later on ``ring_out_*`` with done at 1, the error bit set as
 section 3 gives, and, for a read, the data word replaced by the register's
-value. Every other packet is passed on one cycle later, unchanged. A packet
+value. Every other packet is passed on unchanged, one cycle later, or up to
+three cycles later while the node inserts an answer; words keep their order,
+and an answer never overtakes a waiting word. The data word is the next
+valid word after its header, so idle cycles may stand between them. A packet
 for this block that arrives while an earlier one is being answered is
-returned at once with done and error at 1 and is not performed.
+returned at once with done and error at 1 and is not performed. An answer
+with error status carries data 0 for a read and the write data for a write.
+
+1.4 Resets at the pins
+----------------------
+
+Each reset must be held low for at least 3 cycles of its own clock. The
+table below gives what is seen at the pins around each reset.
+
+==========================================  =========================================
+Event                                       Seen at the pins
+==========================================  =========================================
+``rst_core_n`` falls                        within 8 core cycles every valid and
+                                            ready that the top drives is 0, and
+                                            sample words are dropped
+``rst_core_n`` rises                        the core logic leaves reset 37 core
+                                            cycles later; ``cmd_ready`` rises once
+                                            every partition has finished its reset
+                                            sweep, about 300 core cycles after that
+``rst_ring_n`` rises                        the ring node takes packets from its
+                                            third ``clk_ring`` edge on
+==========================================  =========================================
+
+The upstream ring must be idle around a ring reset, because a reset in the
+middle of a packet leaves the node out of step with its words. The shape
+table is not cleared by any reset, and must be written before a channel of
+that signal type is enabled.
 
 2. Commands
 ===========
@@ -209,6 +238,12 @@ is a read followed by a write. The table below gives each case.
      - error status, and the access is not performed
    * - core reset during a ring access
      - error status, and the core side, once out of reset, waits for the request to be low before it takes another
+   * - register read of a channel in use
+     - the cluster answers with the bank word as it stands; the engine holds
+       a state read until the channel leaves use
+   * - register write to the chip bank
+     - written as any bank word, and the refill-pending flags are left as
+       they are
    * - ring reset during a handshake
      - the core side finishes or drops the access whole, and its late acknowledge is ignored
 
