@@ -9,70 +9,10 @@ set harness    tests/cases/estimator_loop_harness.sv
 
 set limit_cycles 12
 
-proc give_up {text} {
-    puts [format "%-5s %-11s %s" FAIL inputs $text]
-    puts "estimator_loop: FAIL"
-    exit 2
-}
-
-proc read_text {file} {
-    if {![file readable $file]} {
-        give_up "cannot read $file"
-    }
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-# -----------------------------------------------------------------------------
-# Sources
-# -----------------------------------------------------------------------------
-# LOOP_REPLACE swaps one RTL file for another, as in "rtl/a.sv=tests/b.sv".
-if {![info exists env(SIMULATOR)] || $env(SIMULATOR) eq ""} {
-    give_up "SIMULATOR is not set"
-}
-set replace {}
-if {[info exists env(LOOP_REPLACE)]} {
-    foreach pair $env(LOOP_REPLACE) {
-        lassign [split $pair =] from to
-        dict set replace $from $to
-    }
-}
-
-set sources [list rtl/rc_pkg.sv]
-foreach file [lsort [glob -nocomplain rtl/*.sv]] {
-    if {$file ne "rtl/rc_pkg.sv"} {
-        lappend sources $file
-    }
-}
-lappend sources {*}[lsort [glob -nocomplain sim/*.sv]] $harness
-set sources [lmap file $sources {
-    expr {[dict exists $replace $file] ? [dict get $replace $file] : $file}
-}]
-foreach file $sources {
-    if {![file readable $file]} {
-        give_up "cannot read $file"
-    }
-}
-
-file mkdir $work
-set list [open $work/files.f w]
-puts $list [join $sources \n]
-close $list
-
-# -----------------------------------------------------------------------------
-# Run
-# -----------------------------------------------------------------------------
-# The simulator exits 1 on a failed assertion, and the estimator holds one
-# on this loop, so a failed run is read before it is judged.
-set status [catch {exec timeout $time_limit {*}$env(SIMULATOR) > $work/run.log 2>@1} message]
-if {$status && [lindex $::errorCode 0] ne "CHILDSTATUS"} {
-    give_up "the simulator did not run to its end: $message"
-}
-if {$status && [lindex $::errorCode 2] == 124} {
-    give_up "the simulation ran past $time_limit s"
-}
+set check_name       estimator_loop
+set name_width       11
+set replace_variable LOOP_REPLACE
+source checks/rtl_sim.tcl
 
 set done 0
 set assertions {}

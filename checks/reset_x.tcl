@@ -12,71 +12,10 @@ set harness    tests/cases/reset_x_harness.sv
 # in reset, so none may still be unknown then.
 set settle_cycles 0
 
-proc give_up {text} {
-    puts [format "%-5s %-30s %s" FAIL inputs $text]
-    puts "reset_x: FAIL"
-    exit 2
-}
-
-proc read_text {file} {
-    if {![file readable $file]} {
-        give_up "cannot read $file"
-    }
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-# -----------------------------------------------------------------------------
-# Sources
-# -----------------------------------------------------------------------------
-# RESET_REPLACE swaps one RTL file for another, as in "rtl/a.sv=build/b.sv".
-if {![info exists env(SIMULATOR)] || $env(SIMULATOR) eq ""} {
-    give_up "SIMULATOR is not set"
-}
-set replace {}
-if {[info exists env(RESET_REPLACE)]} {
-    foreach pair $env(RESET_REPLACE) {
-        lassign [split $pair =] from to
-        dict set replace $from $to
-    }
-}
-
-set sources [list rtl/rc_pkg.sv]
-foreach file [lsort [glob -nocomplain rtl/*.sv]] {
-    if {$file ne "rtl/rc_pkg.sv"} {
-        lappend sources $file
-    }
-}
-lappend sources {*}[lsort [glob -nocomplain sim/*.sv]] $harness
-set sources [lmap file $sources {
-    expr {[dict exists $replace $file] ? [dict get $replace $file] : $file}
-}]
-foreach file $sources {
-    if {![file readable $file]} {
-        give_up "cannot read $file"
-    }
-}
-
-file mkdir $work
-set list [open $work/files.f w]
-puts $list [join $sources \n]
-close $list
-
-# -----------------------------------------------------------------------------
-# Run
-# -----------------------------------------------------------------------------
-# The simulator exits 1 on a failed assertion. Assertions whose reset is
-# still unknown fail in the first cycles from all-X, so a failed run is read
-# before it is judged.
-set status [catch {exec timeout $time_limit {*}$env(SIMULATOR) > $work/run.log 2>@1} message]
-if {$status && [lindex $::errorCode 0] ne "CHILDSTATUS"} {
-    give_up "the simulator did not run to its end: $message"
-}
-if {$status && [lindex $::errorCode 2] == 124} {
-    give_up "the simulation ran past $time_limit s"
-}
+set check_name       reset_x
+set name_width       30
+set replace_variable RESET_REPLACE
+source checks/rtl_sim.tcl
 
 set signals {}
 set assertions {}
