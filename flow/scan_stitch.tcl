@@ -175,17 +175,48 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set ending "moved [llength $loads] loads"
     } else {
+        # The RTL ties scan_out low, through a tie cell and at times a
+        # buffer. Both go, with their nets, because the old net keeps the
+        # port's name and would drive the port again in the netlist.
         set old [$tail_port getNet]
         $tail_port disconnect
         $tail_port connect $net
+        set doomed_nets [list $old]
         foreach iterm [$old getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[string match BUF* $master]} {
+                foreach input [$driver getITerms] {
+                    if {[$input getSigType] eq "SIGNAL" && [$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend doomed_nets [$input getNet]
+                    }
+                }
+                odb::dbInst_destroy $driver
+            } elseif {[string match TIE* $master]} {
+                odb::dbInst_destroy $driver
             }
         }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-            odb::dbNet_destroy $old
+        foreach doomed [lrange $doomed_nets 1 end] {
+            set ties {}
+            foreach iterm [$doomed getITerms] {
+                lappend ties [$iterm getInst]
+            }
+            set only_ties [expr {![llength [$doomed getBTerms]]}]
+            foreach tie $ties {
+                if {![string match TIE* [[$tie getMaster] getName]]} {
+                    set only_ties 0
+                }
+            }
+            if {$only_ties} {
+                foreach tie $ties {
+                    odb::dbInst_destroy $tie
+                }
+            }
+        }
+        foreach doomed $doomed_nets {
+            if {![llength [$doomed getITerms]] && ![llength [$doomed getBTerms]]} {
+                odb::dbNet_destroy $doomed
+            }
         }
         set ending "ends on scan_out\[$chain\]"
     }

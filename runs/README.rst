@@ -30,6 +30,7 @@ D2    rhone_corr   2     detail rt.   n/a        n/a        n/a        n/a      
 F5    rc_cluster   1     final        +7.8 ps    0          +7.2 ps    1,302     0      9,579       005
 F6    rhone_corr   1     final        +14.4 ps   0          +9.4 ps    1         0      3,183       005
 F7    rhone_corr   2     final        +10.6 ps   0          +10.5 ps   39        0      3,509       005
+S1    rc_engine    1     sign-off     +10.6 ps   0          +7.4 ps    n/a       0      5,426       006
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,

@@ -72,3 +72,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; test_mode is 0 in functional use"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data"]
+reason = "payload bits [47:44] that no cluster command uses, the reserved bits [50:48], and the channel's cluster bits [59:58], which the top has already used to route the command, are not read"

@@ -81,3 +81,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[mutants.keep]]
 module = "rc_engine_node"
 reason = "Verilator misreads the negative-offset part-select that Yosys writes for the estimator-state quarter merge, so the mutant build of this module fails the unmutated bench"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data"]
+reason = "payload bits that no engine command uses and the reserved bits [50:48] of the command word are not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the engine has no clock gate, so its test-mode port is kept only for a port list like the clusters'"
