@@ -1122,7 +1122,7 @@ coverage                    100% of lines at every level, branches 99.5% to
 mutants                     27 of 30 in the cluster and the engine, 24 of 30
                             at the top against 26 (listed in the pending
                             list with the survivors)
-equivalence                 every level's placed netlist proved equal to its
+equivalence                 every level's routed netlist proved equal to its
                             RTL in the first revision
 four-state reset            passes, 78 controls known from reset release
 scan shift                  passes on every chain of every level and
@@ -1130,7 +1130,10 @@ scan shift                  passes on every chain of every level and
 SLVT share                  5.2% to 9.2% at every level
 channel widths, kept pins   pass in both revisions
 estimator loop              11 cycles at most, passes
-flat timing                 not run yet
-whole sign-off runs         timing and layout groups only, on the cluster and
-                            the engine in the first revision (run record 003)
+flat timing                 fails on the scan hops between partitions in
+                            func and by 21 ps on one port path (listed)
+whole sign-off runs         the engine in the first revision (run record
+                            006): 24 checks pass, gate-level simulation
+                            fails; the cluster and the top through the timing
+                            and layout groups only (run record 005)
 ==========================  ===================================================
