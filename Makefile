@@ -82,7 +82,7 @@ picture:   $(OUT)/7_placed.png $(if $(wildcard $(OUT)/11_final.def),$(OUT)/11_fi
 cts:       $(OUT)/8_cts.odb
 groute:    $(OUT)/9_groute.odb
 route:     $(OUT)/10_route.odb $(OUT)/10_route.checked
-final:     $(OUT)/11_final.odb $(if $(PARTITIONS),,views) $(OUT)/11_final.checked
+final:     $(OUT)/11_final.odb $(if $(PARTITIONS),,views $(OUT)/7_placed.lef) $(OUT)/11_final.checked
 views:     $(OUT)/11_final.lef
 layout:    place $(OUT)/11_final.odb $(if $(PARTITIONS),,views) $(OUT)/11_final.gds
 gds:       layout final
