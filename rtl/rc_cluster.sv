@@ -475,7 +475,18 @@ module rc_cluster
     );
   end
 
-  lanes_in_step: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  // The checks below judge the cluster only once its reset has acted: from a
+  // random power-up state its registers hold any value until the
+  // synchronous reset reaches them. This flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  lanes_in_step: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !reset_seen)
     (done == '0) || (done == '1));
 
 endmodule

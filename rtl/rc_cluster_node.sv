@@ -85,7 +85,18 @@ module rc_cluster_node
     end
   end
 
-  no_command_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks below judge the node only once its reset has acted: from a
+  // random power-up state its registers hold any value until the
+  // synchronous reset reaches them. This flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_command_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(cmd_valid && !command_pop && (count == COUNT_BITS'(CLUSTER_CMD_DEPTH))));
 
   // --------------------------------------------------------------------------
@@ -186,7 +197,7 @@ module rc_cluster_node
     end
   end
 
-  one_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(holding && reg_in_valid));
 
 endmodule

@@ -240,9 +240,20 @@ module rc_discriminator (
   assign record_channel = update_channel;
   assign record_disc    = disc;
 
+  // The checks below judge the discriminator only once its reset has acted: from a
+  // random power-up state its registers hold any value until the
+  // synchronous reset reaches them. This flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a tail term always finds its record waiting in step 2
   always_ff @(posedge clk) begin
-    if (rst_n && tail_valid) begin
+    if (rst_n && reset_seen && tail_valid) begin
       assert (compute_busy && tail_pending && compute_step == 3'd2);
     end
   end

@@ -148,9 +148,20 @@ module rc_dump_queue
   assign read_reflected = record[527:520];
   assign read_signal    = record[529:528];
 
+  // The checks below judge the dump queue only once its reset has acted: from a
+  // random power-up state its registers hold any value until the
+  // synchronous reset reaches them. This flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top sends only with a credit
   always_ff @(posedge clk) begin
-    if (rst_n && beat_valid && write_beat == 3'd0) begin
+    if (rst_n && reset_seen && beat_valid && write_beat == 3'd0) begin
       assert (!slot_full[write_slot]);
     end
   end

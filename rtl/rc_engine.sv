@@ -684,9 +684,20 @@ module rc_engine
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks below judge the engine only once its reset has acted: from a
+  // random power-up state its registers hold any value until the
+  // synchronous reset reaches them. This flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the phase plan keeps every memory to one request a cycle
   always_ff @(posedge clk_core) begin
-    if (reset_n && sweep_done) begin
+    if (reset_n && reset_seen && sweep_done) begin
       assert ($countones({estimator_state_read, estimator_state_write, front_state_read,
                           disc_state_grant || node_state_grant, disc_state_write, node_state_write}) <= 1);
       assert ($countones({estimator_history_read, front_history_read, smoother_write, node_history_clear}) <= 1);

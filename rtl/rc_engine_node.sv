@@ -98,9 +98,20 @@ module rc_engine_node
   assign command_channel = command_entry[command_read][40:32];
   assign command_payload = command_entry[command_read][31:0];
 
+  // The checks below judge the node only once its reset has acted: from a
+  // random power-up state its registers hold any value until the
+  // synchronous reset reaches them. This flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top sends only with a credit
   always_ff @(posedge clk) begin
-    if (rst_n && cmd_valid) begin
+    if (rst_n && reset_seen && cmd_valid) begin
       assert (command_count != 3'd4);
     end
   end
@@ -319,7 +330,7 @@ module rc_engine_node
 
   // one packet travels the ring at a time
   always_ff @(posedge clk) begin
-    if (rst_n && reg_in_valid) begin
+    if (rst_n && reset_seen && reg_in_valid) begin
       assert (!packet_held);
     end
   end

@@ -619,15 +619,26 @@ module rc_estimator (
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks below judge the estimator only once its reset has acted: from a
+  // random power-up state its registers hold any value until the
+  // synchronous reset reaches them. This flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // an iteration writes its state back 11 cycles after reading it, within the
   // 12 allowed
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     state_write |-> $past(state_read && tag_kind[5] == PASS_ITERATION, 11) &&
                     $past(state_channel, 11) == state_channel);
 
   // passes of different contexts never meet on a shared unit
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(tag_valid[8] && tag_valid[12]));
       assert (!(tag_valid[1] && tag_valid[3] && tag_kind[3] != PASS_ITERATION));
       assert (!(state_read && state_write));

@@ -147,8 +147,19 @@ module rc_refill
     end
   end
 
+  // The checks below judge the refill unit only once its reset has acted: from a
+  // random power-up state its registers hold any value until the
+  // synchronous reset reaches them. This flag drives no logic.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top holds a credit for every word it sends.
-  no_fill_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_fill_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(chip_fill_valid && !fill_pop && (fill_count == CLUSTER_FILL_DEPTH[$clog2(CLUSTER_FILL_DEPTH):0])));
 
 endmodule
