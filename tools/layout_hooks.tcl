@@ -17,5 +17,6 @@ proc hook_routed {} {
     repair_routed_timing \
         -setup_margin $setup_margin \
         -hold_margin [expr {$hold_margin / 2.0}] \
+        -design_args {-case_ports} \
         -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
