@@ -10,15 +10,65 @@ set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Scan input buffers
+# Port buffers
 # -----------------------------------------------------------------------------
-# Each scan_in port drives its first flop directly, and a port that switches
-# needs a cell of its own between the pin and the logic.
-foreach port [get_ports scan_in*] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
-        -buffer_name scan_in_buffer -net_name scan_in_net
+# A port that switches needs a cell of its own between the pin and the logic.
+# Each scan_in port drives its first flop directly, and at the top some
+# inputs fan out to several cells, so each such input gets a buffer. Each
+# scan_out port is driven by its chain's last flop, which may stand far from
+# the pin, so the wire gets a buffer set at the pin; the partitions' scan_out
+# pins then drive the top's channel wires from a cell beside them. Clock
+# ports are left to the tree.
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+proc port_buffered {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set load   [lindex $loads 0]
+    set master [[[$load getInst] getMaster] getName]
+    return [expr {[string match {BUF*} $master]
+                  || ([string match {*DFF*} $master] && [[$load getMTerm] getName] eq "D")}]
+}
+
+set port_buffers 0
+foreach port [get_ports -quiet *] {
+    set name  [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set net   [$bterm getNet]
+    if {$net eq "NULL" || $name in $::env(CLOCKS)} {
+        continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {$input} {
+        if {![string match {scan_in*} $name]
+            && ($::env(PARTITIONS) eq "" || [port_buffered $net])} {
+            continue
+        }
+        set prefix port_in
+    } elseif {[string match {scan_out*} $name]} {
+        set prefix port_out
+    } else {
+        continue
+    }
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    lassign [pin_centre $bterm] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+        -buffer_name ${prefix}_buffer -net_name ${prefix}_net
+    incr port_buffers
+}
+puts "cts: $port_buffers port buffers"
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -132,7 +182,10 @@ report_clock_skew -hold -digits 1 >> $out/reports/cts_skew.rpt
 # -----------------------------------------------------------------------------
 # Hold keeps a margin for the flat timing of the hierarchy, which read a
 # block's hold a few picoseconds worse than the block alone, and for routing.
-repair_design
+# Scan enable and test mode are held by case analysis in each mode, yet they
+# switch between modes and sign-off holds their trees to the slew limit, so
+# their nets are repaired too.
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

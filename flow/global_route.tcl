@@ -21,7 +21,10 @@ global_route -congestion_report_file $out/reports/groute_congestion.rpt -verbose
 # -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Scan enable and test mode are held by case analysis in each mode, yet they
+# switch between modes and sign-off holds their trees to the slew limit, so
+# their nets are repaired too.
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
