@@ -91,6 +91,16 @@ proc run_session {} {
     set ::clock_tree_built 1
     read_sdc $sdc
 
+    # In func every scan flop has scan_en at 0, and the equivalence check
+    # proves each level's netlist equal to its RTL, which has no chains, with
+    # scan_en held at 0. The chains' hops between partitions, which only the
+    # flat view holds, are therefore no func paths.
+    if {$mode eq "func"} {
+        set_false_path -through [get_pins [lmap instance [dict keys $partitions] {
+            string cat $instance /scan_in*
+        }]]
+    }
+
     # The partitions' constraints derate the typical-only memory views by
     # twice the design's derate. The top's constraints name no memory, so
     # the same derate is set here.
