@@ -95,7 +95,8 @@
       "+test=refill",
       "+test=integrations",
       "+test=commands",
-      "+test=registers"
+      "+test=registers",
+      "+test=overruns"
     ]
   },
   "spec": "doc/plan.rst",

@@ -182,8 +182,8 @@ module rc_tb;
 
   longint         word_count;
   logic [4095:0]  block_samples [8];
-  longint         block_start [8];
-  longint         block_first_word [8];
+  longint         block_start [longint];
+  longint         block_ready [longint];
   longint         last_block_start;
   longint         schedule_blocks [$];
   int             schedule_slot;
@@ -242,6 +242,8 @@ module rc_tb;
     end
     word_count       = 0;
     last_block_start = -NEVER;
+    block_start.delete();
+    block_ready.delete();
     schedule_blocks.delete();
     schedule_slot    = 0;
     overrun_count    = 0;
@@ -454,7 +456,7 @@ module rc_tb;
   function automatic void model_tick();
     longint slot_time;
     if (schedule_blocks.size() == 0) return;
-    slot_time = block_start[schedule_blocks[0] % 8] + SLOT_CYCLES * schedule_slot;
+    slot_time = block_start[schedule_blocks[0]] + SLOT_CYCLES * schedule_slot;
     if (cycle < slot_time + LATE_GUARD) return;
     for (int lane = 0; lane < 16; lane++) begin
       compute_slot(lane * 32 + schedule_slot, schedule_blocks[0], slot_time);
@@ -469,6 +471,26 @@ module rc_tb;
   // --------------------------------------------------------------------------
   // Model: sample words and blocks
   // --------------------------------------------------------------------------
+  // A block whose half is written over before its slots begin is gone, and
+  // the blocks behind it move up.
+  function automatic void drop_overwritten(longint lost, longint when);
+    int     position;
+    longint next_start;
+    position = -1;
+    foreach (schedule_blocks[i]) if (schedule_blocks[i] == lost) position = i;
+    if (position < 0 || block_start[lost] <= when) return;
+    next_start = (position > 0) ? block_start[schedule_blocks[position - 1]] + BLOCK_CYCLES
+                                : block_start[lost];
+    schedule_blocks.delete(position);
+    last_block_start = next_start - BLOCK_CYCLES;
+    for (int i = position; i < schedule_blocks.size(); i++) begin
+      if (block_ready[schedule_blocks[i]] + 1 > next_start) next_start = block_ready[schedule_blocks[i]] + 1;
+      block_start[schedule_blocks[i]] = next_start;
+      last_block_start = next_start;
+      next_start       = next_start + BLOCK_CYCLES;
+    end
+  endfunction
+
   function automatic void word_taken(logic [63:0] word, longint when);
     longint block;
     int     index;
@@ -476,14 +498,15 @@ module rc_tb;
     index = int'(word_count % 64);
     block_samples[block % 8][64*index +: 64] = word;
     if (index == 0) begin
-      block_first_word[block % 8] = when;
-      if (block >= 2 && when < block_start[(block - 2) % 8] + BLOCK_CYCLES) overrun_count++;
+      if (block >= 2 && when < block_start[block - 2] + BLOCK_CYCLES) overrun_count++;
     end
     if (verbose && index == 63) $display("block %0d last word cycle %0d", block, when);
     if (index == 63) begin
-      block_start[block % 8] = (when + 1 > last_block_start + BLOCK_CYCLES) ? when + 1
-                                                                         : last_block_start + BLOCK_CYCLES;
-      last_block_start = block_start[block % 8];
+      if (block >= 2) drop_overwritten(block - 2, when);
+      block_ready[block] = when;
+      block_start[block] = (when + 1 > last_block_start + BLOCK_CYCLES) ? when + 1
+                                                                     : last_block_start + BLOCK_CYCLES;
+      last_block_start = block_start[block];
       schedule_blocks.push_back(block);
     end
     word_count++;
@@ -1134,7 +1157,7 @@ module rc_tb;
   endtask
 
   function automatic longint slot_start(longint block, int slot);
-    return block_start[block % 8] + SLOT_CYCLES * slot;
+    return block_start[block] + SLOT_CYCLES * slot;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1557,7 +1580,7 @@ module rc_tb;
     // taps changed mid-stream
     for (int block = 0; block < 12; block++) begin
       wait_block(block);
-      wait_until(block_start[block % 8] + 5000);
+      wait_until(block_start[block] + 5000);
       if (block == 9) send_command(taps_command(two, 8'd40, 8'd28, 8'd12));
       else if (block % 2 == 1) send_command(taps_command(two, 8'(3 + block), 8'(20 + 2 * block), 8'(21 * block)));
       if (block % 3 != 0) send_command(taps_command(three, 8'(10 + block), 8'(30 + block), 8'(255 - 9 * block)));
@@ -1700,6 +1723,8 @@ module rc_tb;
     register_check({3'd4, 13'h1001});
   endtask
 
+  localparam int FILL_BURST = 10;
+
   task automatic run_registers();
     logic [15:0] read_only [$];
     logic [15:0] unmapped [$];
@@ -1760,6 +1785,23 @@ module rc_tb;
       register_check(address);
     end
 
+    // A burst of fills for one cluster arrives faster than its bank updates
+    // take them, and the top must hold back those beyond the cluster's credits.
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < FILL_BURST; i++) begin
+        fill_t fill;
+        value        = mix(64'(64 * k + i) ^ 64'h0F11);
+        fill.channel = 128 * k + 40 + i;
+        fill.half    = 1'(i);
+        fill.data    = value[31:0];
+        fill.due     = cycle;
+        fill_queue.push_back(fill);
+      end
+      while (fill_queue.size() > 0) @(posedge clk_core);
+      repeat (200) @(posedge clk_core);
+      for (int i = 0; i < FILL_BURST; i++) register_check(bank_address(128 * k + 40 + i, 3, i % 2));
+    end
+
     // one overrun, with every channel idle
     feed_words(64, 164);
     feed_words(64, 9);
@@ -1771,6 +1813,27 @@ module rc_tb;
     register_check(16'hE002);
     ring_send(32'h1800_0000, 32'h0000_0000, 1'b1);
     repeat (6) @(posedge clk_ring);
+  endtask
+
+  // Each burst feeds 30 blocks at one word in 5 cycles, which the sample
+  // buffer still writes while the lanes read. Its first block is processed
+  // meanwhile, so every block from the third on finds its half still held
+  // and counts as an overrun, 28 a burst. The next burst waits until the
+  // blocks left in both halves have had their slots.
+  localparam int OVERRUN_BURSTS      = 3;
+  localparam int OVERRUN_BURST_WORDS = 30 * 64;
+
+  task automatic run_overruns();
+    for (int burst = 0; burst < OVERRUN_BURSTS; burst++) begin
+      if (burst > 0) wait_until(last_block_start + BLOCK_CYCLES + 1000);
+      feed_words(OVERRUN_BURST_WORDS, 5);
+      repeat (40) @(posedge clk_core);
+      for (int k = 0; k < 4; k++) register_check({3'(k), 13'h1004});
+    end
+    if (overrun_count != 28 * OVERRUN_BURSTS) begin
+      fail($sformatf("bench: %0d overruns counted, expected %0d", overrun_count, 28 * OVERRUN_BURSTS));
+    end
+    register_check(16'hE002);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1842,6 +1905,7 @@ module rc_tb;
       "integrations": run_integrations();
       "commands":     run_commands();
       "registers":    run_registers();
+      "overruns":     run_overruns();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     reconcile_drops();
