@@ -671,7 +671,8 @@ module rc_tb;
     end
     if (smp_out_valid === 1'b1 && !checking) begin
       if (forward_words.size() == 0) begin
-        fail("smp_out_valid with no word in flight");
+        // from a random start the forward stages hold anything until reset
+        if (!core_in_reset) fail("smp_out_valid with no word in flight");
       end else begin
         latency = cycle - forward_times[0];
         if (latency > forward_latency_max) forward_latency_max = latency;
