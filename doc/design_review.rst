@@ -10,7 +10,8 @@ finding below is a fault shown by a concrete case worked through the plan,
 with the fix that the specification now carries and the test or run that
 covers it. Rows R1 to R9 come from the first review of the architecture and
 rows S1 to S6 from the second. Rows T1 to T8 were found while the floorplan,
-clock, power and timing sections of the plan were derived. Their fixes are
+clock, power and timing sections of the plan were derived, and row T9 by a
+bench scenario during sign-off. Their fixes are
 in the specification and the design unless the row says that they are
 proposed only.
 
@@ -251,4 +252,17 @@ check has not run.
      - low
      - The ring registers close chain 15 behind a lockup latch, so shift
        crosses from ``clk_core`` to ``clk_ring`` only.
-     - Scan shift check (passes). Flat timing in ``shift`` has not run.
+     - Scan shift check (passes). Flat timing in ``shift`` passes in the
+       first revision.
+   * - T9
+     - Channels 0 and 200 run with an integration of one block. Block 0
+       arrives at one word in 164 cycles and blocks 1 and 2 at one word in 9.
+       Block 2 is complete at cycle 23,044 while block 0, started at cycle
+       21,738, is still in its slots. Records come for blocks 0 and 1, and
+       never for block 2, whose words overwrote half 0.
+     - low
+     - None: the plan (section 3.3) counts the event as an overrun and leaves
+       the fate of the overwriting block open. Software must take a rising
+       overrun count as the loss of the blocks around it.
+     - Bench run ``overruns`` checks the counts, and waits out both readings
+       of the lost block. The case itself ran outside the bench.

@@ -112,7 +112,9 @@ Cluster and engine count block starts on their own ``smp_block_start``.
 Block ``n`` is written into buffer half ``n mod 2``. If the first word of
 block ``n+2`` arrives while block ``n`` is still being processed, the samples
 of block ``n`` can be overwritten. The cluster counts each such event in its
-overrun counter. It does not repair the block.
+overrun counter. It does not repair the block. A block whose words overwrite
+a half while that half's block is in its slots may itself go unprocessed,
+so a rising overrun count marks the blocks around it as lost.
 
 3.4 Reset sweep
 ---------------
@@ -1068,7 +1070,9 @@ Figure                                Definition                             Lim
 ====================================  =====================================  =========
 
 The first limit is 512 channels x 512 samples per block of 12,288 cycles. The
-other runs are those named in the design review table.
+other runs are those named in the design review table, and ``overruns``,
+which feeds three bursts of 30 blocks at one word in 5 cycles and reads every
+cluster's overrun counter after each (28, 56 and 84).
 
 11.2 Project checks
 -------------------

@@ -41,6 +41,7 @@ lef   = "build/rhone_corr_r$rev/views/rc_cluster.lef"
 gds   = "build/rc_cluster_r$rev/11_final.gds"
 lib   = { slow = "build/rc_cluster_r$rev/${view}.lib", typical = "build/rc_cluster_r$rev/${view}_typical.lib", fast = "build/rc_cluster_r$rev/${view}_fast.lib" }
 model = ["rtl/rc_cluster.sv"]
+report = "build/signoff-rc_cluster-r$rev/report.json"
 
 [[macro]]
 name  = "rc_engine"
@@ -48,6 +49,7 @@ lef   = "build/rhone_corr_r$rev/views/rc_engine.lef"
 gds   = "build/rc_engine_r$rev/11_final.gds"
 lib   = { slow = "build/rc_engine_r$rev/${view}.lib", typical = "build/rc_engine_r$rev/${view}_typical.lib", fast = "build/rc_engine_r$rev/${view}_fast.lib" }
 model = ["rtl/rc_engine.sv"]
+report = "build/signoff-rc_engine-r$rev/report.json"
 
 # -----------------------------------------------------------------------------
 # Memories inside the partitions
@@ -246,14 +248,15 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each taken only by a two-stage synchronizer of its own clock"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["*"]
-to     = ["*first_stage*"]
-reason = "the ring node's request and acknowledge toggles, the busy level and the core-reset flag each cross through a two-stage synchronizer (rc_sync)"
+scheme   = "synchroniser"
+from     = ["u_ring_node.request", "u_ring_bridge.acknowledge", "u_ring_bridge.busy", "u_reset_control.core_rst_n"]
+to       = ["*first_stage*"]
+gated_by = ["u_reset_control.core_rst_n"]
+reason   = "the ring node's request and acknowledge toggles, the busy level and the core-reset flag each cross through a two-stage synchronizer (rc_sync), which the core domain's own synchronized reset clears"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*"]
+from   = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_tag", "u_ring_bridge.acknowledge_data", "u_ring_bridge.acknowledge_error", "u_ring_bridge.acknowledge_tag"]
 reason = "the request's address, write data and tag, and the acknowledge's read data and status, are held while the far side samples them under its synchronized toggle"
 
 # -----------------------------------------------------------------------------
