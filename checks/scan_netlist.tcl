@@ -18,11 +18,12 @@ file mkdir $out
 write_verilog $out/netlist.v
 
 # -----------------------------------------------------------------------------
-# Partition chains in front of each scan_out port
+# Partition chains on each chain
 # -----------------------------------------------------------------------------
-# Walk back from the port through buffers, inverters and partitions until a
-# flop or latch of this level drives the net. Each line lists the partition
-# chains from the nearest to the farthest, and the inverters passed.
+# Walk back from the port through buffers, inverters, this level's own flops
+# and lockup latches, and partitions, to the scan_in port. Each line lists
+# the partition chains from the nearest to the farthest, and the inverters
+# passed.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -52,6 +53,10 @@ foreach bterm [$block getBTerms] {
                 incr inverters
             }
             set net [[$inst findITerm A] getNet]
+        } elseif {[string match SDF* [$master getName]]} {
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[string match DLL* [$master getName]]} {
+            set net [[$inst findITerm D] getNet]
         } else {
             break
         }

@@ -117,6 +117,14 @@ if {$::sdc_mode eq "func"} {
     set_false_path -to   [get_ports scan_out*]
 }
 
+# The partitions' scan_out pins feed only the chains: the top's segments and
+# the next partition's scan_in. The partitions leave them untimed in func, and
+# with scan_en at 0 every scan flop takes D, which the equivalence of each
+# level's netlist with its RTL under scan_en = 0 proves.
+if {$::sdc_mode eq "func"} {
+    set_false_path -through [get_pins {u_cluster*/scan_out* u_engine/scan_out*}]
+}
+
 # -----------------------------------------------------------------------------
 # clk_ring ports
 # -----------------------------------------------------------------------------

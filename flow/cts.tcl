@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 # Port buffers
 # -----------------------------------------------------------------------------
 # A port that switches needs a cell of its own between the pin and the logic.
-# Each scan_in port drives its first flop directly, and at the top some
-# inputs fan out to several cells, so each such input gets a buffer. Each
+# Each scan_in port drives its first flop directly, and so do the top's
+# inputs, some to several cells, so each of these gets a buffer. Each
 # scan_out port is driven by its chain's last flop, which may stand far from
 # the pin, so the wire gets a buffer set at the pin; the partitions' scan_out
 # pins then drive the top's channel wires from a cell beside them. Clock
@@ -29,16 +29,10 @@ proc port_buffered {net} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+            lappend loads [[$iterm getInst] getMaster]
         }
     }
-    if {[llength $loads] != 1} {
-        return 0
-    }
-    set load   [lindex $loads 0]
-    set master [[[$load getInst] getMaster] getName]
-    return [expr {[string match {BUF*} $master]
-                  || ([string match {*DFF*} $master] && [[$load getMTerm] getName] eq "D")}]
+    return [expr {[llength $loads] == 1 && [string match {BUF*} [[lindex $loads 0] getName]]}]
 }
 
 set port_buffers 0
@@ -63,9 +57,15 @@ foreach port [get_ports -quiet *] {
     }
     set micron [expr {double([$block getDbUnitsPerMicron])}]
     lassign [pin_centre $bterm] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
         -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
-        -buffer_name ${prefix}_buffer -net_name ${prefix}_net
+        -buffer_name ${prefix}_buffer -net_name ${prefix}_net]
+
+    # Timing repair took out the top's buffers on ports with slack to spare,
+    # the asynchronous resets among them, so the top keeps them fixed.
+    if {$::env(PARTITIONS) ne ""} {
+        set_dont_touch $buffer
+    }
     incr port_buffers
 }
 puts "cts: $port_buffers port buffers"

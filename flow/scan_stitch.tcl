@@ -94,10 +94,10 @@ proc output_net {inst pin} {
 # -----------------------------------------------------------------------------
 # Flops are cut into vertical stripes of equal count, one a chain, and each
 # stripe is walked from south to north. Flops of a second clock (the ring
-# clock at the top) close the top's part of the last chain, behind a lockup
-# latch at each change of clock. They must not open it: the scan_in port is
-# timed on the core clock, and a port path into the ring clock would fall
-# under the crossing bound instead of the port's false path.
+# clock at the top) go into the middle of the last chain, behind a lockup
+# latch at each change of clock. They must neither open nor close it: its
+# ends are timed on the core clock, and a path between them and the ring
+# clock would fall under the crossing bound instead of the shift budget.
 set flops {}
 set other_clock {}
 set clock_count {}
@@ -134,14 +134,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
     set stripe [lsort -integer -index 1 [lrange $core_flops $first $last]]
     if {$chain == $scan_chains - 1} {
-        set stripe [concat $stripe [lsort -integer -index 1 $other_clock]]
+        set middle [expr {[llength $stripe] / 2}]
+        set stripe [concat [lrange $stripe 0 [expr {$middle - 1}]] \
+            [lsort -integer -index 1 $other_clock] [lrange $stripe $middle end]]
     }
     lappend chains [lmap flop $stripe {lindex $flop 2}]
 }
 
-# Each segment goes in right behind its scan_in port. What the port drove
-# before (a partition's chain, at the top) moves behind the segment; where it
-# drove nothing, the segment ends on scan_out.
+# At the top each segment goes in right ahead of its scan_out port, behind the
+# partition chains that the RTL already links from scan_in, so every
+# partition's scan_in pin keeps the RTL's connection. In a partition the
+# segment runs from scan_in to scan_out.
 set report [open $out/reports/scan_chains.rpt w]
 set order  [open $out/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -152,6 +155,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set loads [$head getITerms]
 
     set net $head
+    set partition_out ""
+    set back [$tail_port getNet]
+    while {$back ne "NULL" && $partition_out eq ""} {
+        set driver ""
+        foreach iterm [$back getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        set back NULL
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock]} {
+            set partition_out $driver
+        } elseif {[string match BUF* [$master getName]]} {
+            set back [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    if {$partition_out ne ""} {
+        set net [$tail_port getNet]
+        set loads {}
+    }
     set previous $main_clock
     foreach inst $members {
         set root [dict get $roots $inst]
@@ -168,7 +195,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [lockup $net $previous_inst]
     }
 
-    if {[llength $loads]} {
+    if {$partition_out ne ""} {
+        # The old port net now feeds the segment, and loses the port's name,
+        # which would else stand twice in the netlist.
+        set old [$tail_port getNet]
+        $tail_port disconnect
+        $tail_port connect $net
+        $old rename "scan_partition_out_$chain"
+        set ending "follows [[$partition_out getInst] getName]/[[$partition_out getMTerm] getName]"
+    } elseif {[llength $loads]} {
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $net
