@@ -24,15 +24,6 @@ proc write_text {path text} {
     close $channel
 }
 
-# Partition scan pins are left open in both designs. The chains run through
-# the top's own flops between partitions, so in the netlist these pins carry
-# scan data that the RTL never connects, and with scan_en held at 0 nothing
-# functional depends on them.
-proc open_box_scan_pins {text} {
-    set count [regsub -all {(\s)\.(scan_in|scan_out)\s*\([^()]*\)} $text {\1.\2()} text]
-    return [list $text $count]
-}
-
 # -----------------------------------------------------------------------------
 # Work folder
 # -----------------------------------------------------------------------------
@@ -113,15 +104,9 @@ if {![regsub -line {^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;} $text {\1wire\2 s
     fail "no scan_out declaration in $netlist"
 }
 
-set reference [read_text $folder/in/ref.v]
-if {[llength $env(BLACK_BOXES)]} {
-    lassign [open_box_scan_pins $text] text netlist_pins
-    lassign [open_box_scan_pins $reference] reference reference_pins
-    if {$netlist_pins != $reference_pins || $netlist_pins == 0} {
-        fail "partition scan pins: $netlist_pins in the netlist, $reference_pins in the reference"
-    }
-    write_text $folder/in/ref.v $reference
-}
+# The partitions' scan pins keep the RTL's wiring at the top, so they are
+# compared as they stand. Only the partitions' scan_out pins drive more in
+# the netlist, namely the scan inputs of the top's own segments.
 write_text $folder/in/net.v $text
 
 set out $env(OUT)
