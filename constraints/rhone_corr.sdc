@@ -108,13 +108,11 @@ set_input_delay  {*}$core_outside -min 0            [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
 
-# The chains carry no data in func, where the tester neither drives scan_in
-# nor strobes scan_out, so their port paths are timed in shift alone. A chain
-# that opens with clk_ring flops keeps the crossing bound further down, which
-# a false path would override.
+# The chains carry no data in func, where the tester does not strobe
+# scan_out, so its port paths are timed in shift alone. The scan_in ports
+# reach only the partitions' scan_in pins, which are untimed in func.
 if {$::sdc_mode eq "func"} {
-    set_false_path -from [get_ports scan_in*] -to [get_clocks clk_core]
-    set_false_path -to   [get_ports scan_out*]
+    set_false_path -to [get_ports scan_out*]
 }
 
 # The partitions' scan_out pins feed only the chains: the top's segments and

@@ -4,6 +4,7 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -21,9 +22,10 @@ arguments = parser.parse_args()
 # -----------------------------------------------------------------------------
 # DEF with the platform's layer map
 # -----------------------------------------------------------------------------
-# The LEF files are given by absolute path: the technology file names them
-# relative to the DEF's folder, and a DEF read from elsewhere then loses its
-# vias with no more than a warning.
+# The LEF files are given by absolute path: the reader takes a relative path
+# from the DEF's folder, and a DEF read from elsewhere then loses its vias, or
+# a partition's size, with no more than a warning. Without its size a
+# mirrored partition lands a width away from its place.
 technology = ElementTree.parse(arguments.tech).getroot()
 layer_map = technology.find("reader-options/lefdef/layer-map").text
 
@@ -34,7 +36,7 @@ config.layer_map = db.LayerMap.from_string(
     layer_map.replace("layer_map(", "").rstrip(")").replace("';'", "\n").strip("'"))
 config.create_other_layers = False
 config.read_lef_with_def = False
-config.lef_files = arguments.lef
+config.lef_files = [os.path.abspath(path) for path in arguments.lef]
 config.dbu = float(technology.find("dbu").text)
 # Macros come in as empty cells, to be filled from the cell layouts.
 config.macro_resolution_mode = 2

@@ -27,6 +27,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# In func the scan_in ports reach only the partitions' scan_in pins, which are
+# untimed there, and keep the tester's budget.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
