@@ -37,7 +37,10 @@ slot ``c[4:0]`` of that lane.
 
 The RTL was frozen at commit ``7d17cfa``, from which the outline of section
 7.1 was derived. A later change of the RTL needs a reason from a report, a
-review finding or a failing test, and is recorded with it.
+review finding or a failing test, and is recorded with it. One such change
+followed: gate-level simulation from random starts (run record 007) showed
+RTL assertions firing before reset, so each module's assertions now wait
+until its reset has acted (commit ``a7df53a``). It changes no logic.
 
 2. Clocks, resets and modes
 ===========================
@@ -1116,28 +1119,26 @@ record or the check that gave them.
 ==========================  ===================================================
 Check                       Result
 ==========================  ===================================================
-testbench, Verilator        8 runs pass at every level in the sign-off
-                            tool's build, 24 s together; workload figures
-                            21,333 and 5 (run record 002 and later runs)
-testbench, four-state       8 runs pass
+testbench, Verilator        9 runs pass at the top and 8 in each partition's
+                            configuration, in the sign-off tool's build;
+                            workload figures 21,333 and 5 (run record 002
+                            and later runs)
+testbench, four-state       9 runs pass
 lane unit test              4,095 blocks integrated and saturated, passes
 coverage                    100% of lines at every level, branches 99.5% to
                             100%, with no exclusion
-mutants                     27 of 30 in the cluster and the engine, 24 of 30
-                            at the top against 26 (listed in the pending
-                            list with the survivors)
+mutants                     27 of 30 in the cluster and the engine, 26 of 30
+                            at the top (limit 26)
 equivalence                 every level's routed netlist proved equal to its
-                            RTL in the first revision
+                            RTL in both revisions
 four-state reset            passes, 78 controls known from reset release
 scan shift                  passes on every chain of every level and
-                            revision, on the placed netlists
+                            revision, on the routed netlists
 SLVT share                  5.2% to 9.2% at every level
 channel widths, kept pins   pass in both revisions
 estimator loop              11 cycles at most, passes
-flat timing                 fails on the scan hops between partitions in
-                            func and by 21 ps on one port path (listed)
-whole sign-off runs         the engine in the first revision (run record
-                            006): 24 checks pass, gate-level simulation
-                            fails; the cluster and the top through the timing
-                            and layout groups only (run record 005)
+flat timing                 passes in both modes and revisions (run record
+                            007)
+whole sign-off runs         first revision: SIGNOFF PASS at every level (run
+                            record 007); the second revision has not run
 ==========================  ===================================================

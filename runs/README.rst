@@ -31,10 +31,27 @@ F5    rc_cluster   1     final        +7.8 ps    0          +7.2 ps    1,302    
 F6    rhone_corr   1     final        +14.4 ps   0          +9.4 ps    1         0      3,183       005
 F7    rhone_corr   2     final        +10.6 ps   0          +10.5 ps   39        0      3,509       005
 S1    rc_engine    1     sign-off     +10.6 ps   0          +7.4 ps    n/a       0      5,426       006
+F8    rc_cluster   1     final        +0.1 ps    0          +6.4 ps    n/a       0      9,397       007
+F9    rc_engine    1     final        +16.2 ps   0          +7.0 ps    n/a       0      5,527       007
+S2    rc_cluster   1     sign-off     +5.5 ps    0          +6.4 ps    n/a       0      9,397       007
+S3    rc_engine    1     sign-off     +14.7 ps   0          +7.9 ps    n/a       0      5,430       007
+S4    rhone_corr   1     sign-off     n/a        n/a        n/a        n/a       0      n/a         007
+F10   rhone_corr   1     final        +12.1 ps   0          +9.7 ps    n/a       0      n/a         007
+F11   rhone_corr   2     final        +14.9 ps   0          +9.9 ps    n/a       0      n/a         007
+S5    rc_cluster   1     sign-off     +5.5 ps    0          +6.4 ps    n/a       0      9,397       007
+S6    rc_engine    1     sign-off     +14.7 ps   0          +7.9 ps    n/a       0      5,430       007
+S7    rhone_corr   1     sign-off     +8.7 ps    0          +9.6 ps    n/a       0      2,946       007
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
 so their hold column is negative by design. The overflow of a final run is
 that of its first global route; every detailed route after it closed. B1
 is the first bench run on the full RTL, in which seven of the eight runs
-failed.
+failed. S2 to S4 are the first whole runs of record 007: S2 failed gate
+simulation, S3 only its stale pending rows, and S4, the top, failed
+crossings, equivalence and the RTL check before the machine's memory limit
+stopped it. A second top run after those fixes failed sdc, exceptions and
+LVS and was stopped. S5 to S7 are the whole runs after the fixes, each SIGNOFF PASS.
+``signoff.csv`` holds the main figures of S2, S3 and S7, written by the
+sign-off command's ``--record`` option, and the later runs are compared
+with it.
