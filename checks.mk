@@ -10,14 +10,14 @@ TCLSH        := tclsh
 SCAN_CHECKS := $(foreach rev,$(CHECK_REVS),$(foreach level,$(CHECK_LEVELS),check-scan-$(level)-r$(rev)))
 
 .PHONY: checks check-reset-x check-scan $(SCAN_CHECKS) check-slvt check-channels \
-	check-pins check-estimator-loop check-flat
+	check-pins check-estimator-loop check-flat check-clock-tree
 .PHONY: checks-bad check-reset-x-bad check-scan-bad check-slvt-bad check-channels-bad \
-	check-pins-bad check-estimator-loop-bad check-flat-bad
+	check-pins-bad check-estimator-loop-bad check-flat-bad check-clock-tree-bad
 
 # Each check runs all its items before it fails, and 'make -k checks' runs
 # every check past a failing one.
 checks: check-reset-x check-scan check-slvt check-channels check-pins check-estimator-loop \
-	check-flat
+	check-flat check-clock-tree
 
 # -----------------------------------------------------------------------------
 # Four-state reset run of the top-level RTL
@@ -108,13 +108,24 @@ check-flat:
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Clock trees of every level at the typical corner
+# -----------------------------------------------------------------------------
+check-clock-tree:
+	@status=0; \
+	for rev in $(CHECK_REVS); do \
+		env REV=$$rev CHECK_OUT=$(CHECKS_OUT)/clock_tree_r$$rev LAYOUT_TOOL="$(PNR)" \
+			$(TCLSH) checks/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Each check on its bad case
 # -----------------------------------------------------------------------------
 # A bad-case target succeeds only when its check judges the case a failure
 # (exit 1) and names the fault. A check that cannot run exits 2, which fails
 # the target as well.
 checks-bad: check-reset-x-bad check-scan-bad check-slvt-bad check-channels-bad \
-	check-pins-bad check-estimator-loop-bad check-flat-bad
+	check-pins-bad check-estimator-loop-bad check-flat-bad check-clock-tree-bad
 
 # expect_failure: $(call expect_failure,LOG,PATTERN,COMMAND)
 expect_failure = $(3) > $(1) 2>&1; status=$$?; \
@@ -182,3 +193,12 @@ check-flat-bad:
 	@$(call expect_failure,$(CHECKS_OUT)/flat_bad.log,^FAIL  func slow setup, \
 		env REV=1 CHECK_OUT=$(CHECKS_OUT)/flat_bad FLAT_SDC=$(CHECKS_OUT)/flat_bad/short_period.sdc \
 		FLAT_MACROS="$(FLAT_MACROS)" TIMER="$(TIMER)" $(TCLSH) checks/flat_timing.tcl)
+
+# clock pin of u_cluster1 behind eight buffers in a copy of the first top
+check-clock-tree-bad:
+	@mkdir -p $(CHECKS_OUT)/clock_tree_bad
+	@env CASE_SOURCE=build/rhone_corr_r1/11_final.odb CASE_TARGET=$(CHECKS_OUT)/clock_tree_bad/rhone_corr.odb \
+		$(PNR) -log $(CHECKS_OUT)/clock_tree_bad/case.log tests/cases/make_late_clock_pin.tcl > /dev/null
+	@$(call expect_failure,$(CHECKS_OUT)/clock_tree_bad.log,^FAIL  partition pin spread  *[0-9][0-9][0-9]\.[0-9] ps.* to u_cluster1/clk_core, \
+		env REV=1 CHECK_OUT=$(CHECKS_OUT)/clock_tree_bad CLOCK_TOP_DB=$(CHECKS_OUT)/clock_tree_bad/rhone_corr.odb \
+		LAYOUT_TOOL="$(PNR)" $(TCLSH) checks/clock_tree.tcl)
