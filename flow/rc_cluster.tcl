@@ -5,12 +5,12 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Rows of 0.27 um and sites of 0.054 um. The width follows from the placed
-# area at RTL freeze, 16,780 um2 of cells, taps and macros, and about 650 um2
-# more for the clock tree and the hold buffers at the SRAM inputs: 17,430 um2
-# is 58.2% of a core of 775 rows by 143.1 um. The second revision keeps the
-# width and the origin and gives up the northernmost 52 rows (14.04 um).
-set die_sites       2650
+# Rows of 0.27 um and sites of 0.054 um. The width puts the routed cells of
+# the first revision and the macros, 9,397 and 8,020 um2, at 60% of a core
+# 777 rows high (29,030 um2, 2,563 sites), rounded up to the outline's
+# 29,200 um2. The second revision keeps the width and the origin and gives
+# up the northernmost 52 rows (14.04 um).
+set die_sites       2577
 set die_rows        [expr {$revision == 1 ? 777 : 725}]
 
 set macro_halo      2.16

@@ -5,18 +5,20 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# 121.5 um wide: 117 um from 60% utilization, and room for the middle column.
-# Both revisions keep the width.
-set die_sites       2250
+# The routed cells of the first revision and the macros, 5,430 and 9,129 um2,
+# fill 60% of a core 777 rows high at 2,142 sites, rounded up to the
+# outline's 24,400 um2. Both revisions keep the width.
+set die_sites       2153
 set die_rows        [expr {$revision == 1 ? 777 : 725}]
 
 set macro_halo      2.16
 set stack_gap       1.08
 set pin_channel     5.4
 
-# The middle column stands 27 um east of the west column, and the shape table
-# beside its foot faces the east channel.
-set middle_x        43.74
+# The middle column stands 21.8 um east of the west column. At 27 um the
+# west bay held only a thin strip of cells, while the east bay between the
+# shape table and the east column keeps its 18 um.
+set middle_x        38.502
 
 # -----------------------------------------------------------------------------
 # Power
@@ -31,17 +33,17 @@ set m6_pitch        2.7
 # Pins
 # -----------------------------------------------------------------------------
 # South pins keep to the two channels, since every column stands on the
-# south edge. The east column starts at 104.8 um. On the north edge the dump
+# south edge. The east column starts at 99.5 um. On the north edge the dump
 # pins stand in the middle, where the top merges the streams from the west
 # and east clusters, and the measurement pins under the top's own. With the
 # dump pins at the west end the east stream crossed the whole engine, and the
 # north channel over it overflowed by 5,300 tracks.
 set pin_groups {
-    bottom  19.5  41.0  M5  {clk_core rst_n smp_block_start reg_in_* scan_in* scan_out* scan_en test_mode}
+    bottom  19.0  36.3  M5  {clk_core rst_n smp_block_start reg_in_* scan_in* scan_out* scan_en test_mode}
     bottom  84.0  97.0  M5  {reg_out_*}
     top      2.0  20.0  M5  {cmd_*}
     top     22.0  70.0  M5  {dmp_*}
-    top     72.0 118.0  M5  {meas_*}
+    top     72.0 114.0  M5  {meas_*}
 }
 
 # -----------------------------------------------------------------------------

@@ -5,11 +5,11 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Four clusters of 2,650 sites and the engine of 2,250 stand in one row with
-# gaps and end margins of 222 sites (11.988 um), 14,182 sites (765.83 um) in
+# Four clusters of 2,577 sites and the engine of 2,153 stand in one row with
+# gaps and end margins of 222 sites (11.988 um), 13,793 sites (744.82 um) in
 # all. The north and south channels are 44 rows (11.88 um), so the die is 865
 # rows high in the first revision and 813 in the second.
-set die_sites       14182
+set die_sites       13793
 set die_rows        [expr {$revision == 1 ? 865 : 813}]
 
 set partition_y     11.88
@@ -21,17 +21,17 @@ set macro_halo      0.54
 # Pins
 # -----------------------------------------------------------------------------
 # West and east pins lie below 175 um, 80% of the second revision's height.
-# The north links stand over the engine (322.2 um to 443.7 um), each above
+# The north links stand over the engine (314.3 um to 430.5 um), each above
 # the engine's own pins, and the clocks at the middle of the south edge.
 set pin_groups {
     left     20.0 170.0  M4  {smp_in_valid smp_in_data*}
     right    20.0 170.0  M4  {smp_out_valid smp_out_data*}
     bottom  100.0 150.0  M5  {scan_in* scan_out* scan_en test_mode}
     bottom  170.0 240.0  M5  {ring_in_* ring_out_*}
-    bottom  372.0 394.0  M5  {clk_core clk_ring rst_core_n rst_ring_n}
+    bottom  361.5 383.5  M5  {clk_core clk_ring rst_core_n rst_ring_n}
     bottom  480.0 560.0  M5  {chip_req_* chip_fill_*}
-    top     326.0 345.0  M5  {cmd_*}
-    top     394.0 440.0  M5  {meas_*}
+    top     318.1 337.1  M5  {cmd_*}
+    top     386.1 428.1  M5  {meas_*}
 }
 
 # -----------------------------------------------------------------------------

@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 60% utilization of the routed cells and macros (5,430 + 9,129 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 24400

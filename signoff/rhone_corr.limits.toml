@@ -95,3 +95,8 @@ min = 21333
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: partitions at 60% utilization, channels and gaps of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 174200
