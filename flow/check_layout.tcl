@@ -123,14 +123,25 @@ foreach net {VDD VSS} {
 # Worst slack of every mode and corner on the extracted parasitics, as the
 # final stage reported it
 if {$stage eq "11_final"} {
+    set expected {}
+    foreach corner {slow fast} {
+        lappend expected setup_wns_${corner}_ps hold_wns_${corner}_ps hold_wns_shift_${corner}_ps
+    }
+    lappend expected setup_wns_shift_slow_ps
     set summary [open $out/reports/final_summary.rpt]
     while {[gets $summary line] >= 0} {
         lassign $line key value
         if {[string match *_wns_*_ps $key]} {
-            result $key $value 0.0 [expr {$value < 0}]
+            result $key $value 0.0 [expr {![string is double -strict $value] || $value < 0}]
+            set expected [lsearch -all -inline -not -exact $expected $key]
         }
     }
     close $summary
+
+    # A mode or corner that the final report left out is a failure.
+    foreach key $expected {
+        result $key missing 0.0 1
+    }
 }
 
 # -----------------------------------------------------------------------------

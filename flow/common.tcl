@@ -149,9 +149,13 @@ proc report_stage_timing {name} {
     puts $summary [format "%-22s %12.1f" hold_tns_ps [total_negative_slack -min]]
     if {[info exists ::shift_mode]} {
         set_mode shift
+        report_checks -path_delay max -group_path_count 5 -digits 1 \
+            -corner shift_slow > $out/reports/${name}_setup_shift.rpt
+        puts $summary [format "%-22s %12.1f" setup_wns_shift_slow_ps \
+            [worst_slack -max -corner shift_slow]]
         foreach corner $corners {
             report_checks -path_delay min -group_path_count 5 -digits 1 \
-                > $out/reports/${name}_hold_shift_$corner.rpt
+                -corner shift_$corner > $out/reports/${name}_hold_shift_$corner.rpt
             puts $summary [format "%-22s %12.1f" hold_wns_shift_${corner}_ps \
                 [worst_slack -min -corner shift_$corner]]
         }
