@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = "signoff/rc_cluster.limits.toml"
+name    = "rc_cluster-r$rev"
 design  = "designs/rc_cluster.json"
 
 [vars]

@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = "signoff/rc_engine.limits.toml"
+name    = "rc_engine-r$rev"
 design  = "designs/rc_engine.json"
 
 [vars]

@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = "signoff/rhone_corr.limits.toml"
+name    = "rhone_corr-r$rev"
 design  = "designs/rhone_corr.json"
 
 # view names the partitions' timing models: 7_placed until the partitions are
