@@ -219,12 +219,12 @@ check has not run.
        flag is set. A fill for a request made before a core reset does the
        same.
      - medium
-     - Proposed only, not built: SETUP clears both pending flags of its
-       channel, and the refill unit drops a fill for a half that is not
-       pending. The chip's
-       refill source answers the requests of a channel in order and drops
-       those made before it gives the channel a new satellite.
-     - None yet. The case is open and listed.
+     - SETUP clears both pending flags of its channel. The refill unit
+       drops a fill for a half that is not pending when its turn comes and
+       returns its credit. The chip's refill source answers the requests of
+       a channel in order and drops those made before it gives the channel
+       a new satellite (plan, section 4.4).
+     - Bench run ``t5``, which the testbench does not have yet.
    * - T6
      - In the workload with all channels at 4 iterations, 16 records arrive
        in 320 cycles. An estimator with one record at a time spends 44

@@ -141,7 +141,7 @@ Effects in the cluster:
   next integration.
 * SETUP writes the signal type and enable, writes the integration length,
   and clears the block count and flags, so the channel's next slot starts a
-  new integration.
+  new integration. It also clears both refill-pending flags of the channel.
 * CHIPS writes one half of the chip window and clears its pending flag.
 
 Effects in the engine:
@@ -226,6 +226,10 @@ is a read followed by a write. The table below gives each case.
      - the lane uses the chips in the window, and the record's underrun flag is set
    * - refill for a channel in use
      - written at once, and the lane keeps the window it read at swap-in
+   * - chip fill for a half that is not pending when the cluster applies it (never requested, or cleared since the request by a fill or CHIPS of that half, a SETUP of the channel or a core reset)
+     - dropped, with no change to the chip bank, the flags, the counters or the records. It frees its place as a written fill does, so ``chip_fill_ready`` is not held back
+   * - SETUP and CHIPS for both halves while a fill of the channel is still on its way
+     - a fill that reaches the cluster before the SETUP is written and then overwritten, and one after it is dropped, so the window holds the CHIPS data either way unless the channel has requested that half again in between
    * - dump buffer full at a dump
      - the record is dropped and counted, and the lane's next record has bit 487 set
    * - accumulator overflow

@@ -324,6 +324,7 @@ package rc_model_pkg;
         result.acc0[255:240]       = '0;
         result.acc1[242:240]       = '0;
         result.acc1[254:243]       = command[11:0];
+        result.pending             = '0;
       end
       4'h7: begin
         result.chips[32*command[32] +: 32] = command[31:0];
@@ -357,9 +358,11 @@ package rc_model_pkg;
     endcase
   endfunction
 
+  // A fill for a half that is not pending is dropped.
   function automatic lane_state_t refill_write(lane_state_t state, logic half, logic [31:0] chips);
     lane_state_t result;
     result = state;
+    if (!state.pending[half]) return result;
     result.chips[32*half +: 32] = chips;
     result.pending[half]        = 1'b0;
     return result;

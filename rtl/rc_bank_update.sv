@@ -20,6 +20,7 @@ module rc_bank_update
   input  logic               fill_half,
   input  logic [31:0]        fill_chips,
   output logic               fill_pop,
+  input  logic               fill_pending,
 
   // register accesses
   input  logic               register_valid,
@@ -85,6 +86,7 @@ module rc_bank_update
   logic [1:0]   merge_mode;
   logic         read_only;
   logic         from_register;
+  logic         from_fill;
   logic         clear_pending;
   logic [63:0]  merged;
 
@@ -145,6 +147,7 @@ module rc_bank_update
 
   logic [4:0]  start_todo;
   logic [4:0]  todo_left;
+  logic        no_write;
   logic        bank_finished;
 
   always_comb begin
@@ -156,7 +159,11 @@ module rc_bank_update
     end
   end
 
-  assign bank_finished = ((state == MERGE) && read_only)
+  // A fill whose half is no longer pending ends after its read and writes
+  // nothing, because it answers a request made before a SETUP, a CHIPS or a
+  // core reset of its channel.
+  assign no_write      = read_only || (from_fill && !fill_pending);
+  assign bank_finished = ((state == MERGE) && no_write)
                       || ((state == WRITE_REQUEST) && update_grant)
                       || ((state == ACC_WORD1) && update_grant);
   assign todo_left     = todo & ~(5'(1) << bank);
@@ -172,6 +179,7 @@ module rc_bank_update
       merge_mode    <= MERGE_HALF;
       read_only     <= 1'b0;
       from_register <= 1'b0;
+      from_fill     <= 1'b1;
       clear_pending <= 1'b1;
     end else if (take_register) begin
       channel       <= register_channel;
@@ -180,6 +188,7 @@ module rc_bank_update
       merge_mode    <= MERGE_HALF;
       read_only     <= !register_write;
       from_register <= 1'b1;
+      from_fill     <= 1'b0;
       clear_pending <= 1'b0;
     end else if (take_command) begin
       channel       <= command_channel;
@@ -188,7 +197,8 @@ module rc_bank_update
       data          <= command_payload;
       read_only     <= 1'b0;
       from_register <= 1'b0;
-      clear_pending <= (command_opcode == OP_CHIPS);
+      from_fill     <= 1'b0;
+      clear_pending <= (command_opcode == OP_CHIPS) || (command_opcode == OP_SETUP);
       case (command_opcode)
         OP_CODE_PHASE: merge_mode <= MERGE_CODE;
         OP_TAPS:       merge_mode <= MERGE_TAPS;
@@ -231,7 +241,7 @@ module rc_bank_update
         end
 
         MERGE: begin
-          if (!read_only) begin
+          if (!no_write) begin
             state <= WRITE_REQUEST;
           end
         end

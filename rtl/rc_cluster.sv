@@ -141,6 +141,7 @@ module rc_cluster
   logic                        refill_half;
   logic [6:0]                  pending_channel;
   logic [1:0]                  pending_flags;
+  logic                        fill_pending;
   logic                        pending_clear;
   logic [6:0]                  pending_clear_channel;
   logic                        pending_clear_half;
@@ -303,6 +304,7 @@ module rc_cluster
     .fill_half           (fill_half),
     .fill_chips          (fill_chips),
     .fill_pop            (fill_pop),
+    .fill_pending        (fill_pending),
     .register_valid      (register_valid),
     .register_write      (register_write),
     .register_bank       (register_bank),
@@ -345,6 +347,7 @@ module rc_cluster
     .pending_clear_half     (pending_clear_half),
     .pending_channel        (pending_channel),
     .pending_flags          (pending_flags),
+    .fill_pending           (fill_pending),
     .chip_req_valid         (chip_req_valid),
     .chip_req_data          (chip_req_data),
     .chip_req_credit        (chip_req_credit_q),

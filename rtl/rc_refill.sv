@@ -17,6 +17,7 @@ module rc_refill
   input  logic                        pending_clear_half,
   input  logic [6:0]                  pending_channel,
   output logic [1:0]                  pending_flags,
+  output logic                        fill_pending,
 
   // request link
   output logic                        chip_req_valid,
@@ -60,6 +61,12 @@ module rc_refill
 
   always_ff @(posedge clk) begin
     pending_flags <= pending[pending_channel];
+  end
+
+  // The clear address follows the bank update engine's channel and half one
+  // cycle late, so during a fill this flag is the pending flag of that fill.
+  always_ff @(posedge clk) begin
+    fill_pending <= pending[pending_clear_channel][pending_clear_half];
   end
 
   // --------------------------------------------------------------------------

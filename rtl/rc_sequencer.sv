@@ -409,17 +409,20 @@ module rc_sequencer
     load_pending    <= pending_flags;
   end
 
+  // SETUP clears half A with its first accumulator write and half B with its
+  // second.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_clear <= 1'b0;
     end else begin
-      pending_clear <= update_grant && update_write && update_clear && (update_bank == 3'(BANK_CHIP));
+      pending_clear <= update_grant && update_write && update_clear
+                    && ((update_bank == 3'(BANK_CHIP)) || (update_bank == 3'(BANK_ACC)));
     end
   end
 
   always_ff @(posedge clk) begin
     pending_clear_channel <= update_channel;
-    pending_clear_half    <= update_half;
+    pending_clear_half    <= (update_bank == 3'(BANK_ACC)) ? update_acc_word : update_half;
   end
 
   // --------------------------------------------------------------------------
