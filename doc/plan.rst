@@ -44,7 +44,9 @@ until its reset has acted (commit ``a7df53a``). It changes no logic. Review
 finding T5 (design review record, section 2) showed that a late chip fill
 could be written into the window of a new satellite. A SETUP now clears the
 refill-pending flags of its channel, and the cluster drops a fill for a half
-that is not pending (section 4.4). The cluster keeps its ports.
+that is not pending (section 4.4). The cluster keeps its ports, and
+synthesis gives it 2 more flip-flops and 305 more cells (49,917 with the
+macros).
 
 2. Clocks, resets and modes
 ===========================
