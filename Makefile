@@ -292,3 +292,4 @@ FORCE:
 # -----------------------------------------------------------------------------
 include checks.mk
 include ci.mk
+include handoff.mk

@@ -53,6 +53,7 @@ set die_2   [def_die $text_2 $second]
 set pins_1  [def_pins $text_1 $first]
 set pins_2  [def_pins $text_2 $second]
 unset text_1 text_2
+puts [format "%-5s %-6s %s" note inputs "revision 1 $first, revision 2 $second"]
 
 foreach name [dict keys $pins_2] {
     if {![dict exists $pins_1 $name]} {
@@ -64,6 +65,7 @@ foreach name [dict keys $pins_2] {
 # West, east and south pins keep layer and coordinates
 # -----------------------------------------------------------------------------
 set kept  {west 0 east 0 south 0}
+set moved {west 0 east 0 south 0}
 set north {}
 dict for {name pin} $pins_1 {
     set side [def_edge [def_pin_box $pin] $die_1]
@@ -73,24 +75,30 @@ dict for {name pin} $pins_1 {
     }
     if {![dict exists $pins_2 $name]} {
         result 0 $side "$name is missing in revision 2"
+        if {$side ne "north"} {
+            dict incr moved $side
+        }
         continue
     }
-    set moved [dict get $pins_2 $name]
+    set pin_2 [dict get $pins_2 $name]
     if {$side eq "north"} {
         lappend north $name
         continue
     }
-    if {$moved eq $pin} {
+    if {$pin_2 eq $pin} {
         dict incr kept $side
         continue
     }
+    dict incr moved $side
     lassign [def_pin_box $pin] x1 y1
-    lassign [def_pin_box $moved] x2 y2
+    lassign [def_pin_box $pin_2] x2 y2
     result 0 $side [format "%s moved from %s %s (%s) to %s %s (%s)" $name \
-        [um $x1] [um $y1] [lindex $pin 0] [um $x2] [um $y2] [lindex $moved 0]]
+        [um $x1] [um $y1] [lindex $pin 0] [um $x2] [um $y2] [lindex $pin_2 0]]
 }
 dict for {side count} $kept {
-    puts [format "%-5s %-6s %d pins kept" note $side $count]
+    set changed [dict get $moved $side]
+    result [expr {!$changed}] $side [expr {$changed ? "$count pins kept, $changed moved or missing" \
+        : "$count pins kept at the same layer and coordinates"}]
 }
 
 # -----------------------------------------------------------------------------
