@@ -60,8 +60,8 @@ PICTURE := env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TH
 # A stage runs again only when the sum over its inputs changes. The stamp is
 # rewritten only then, so its date moves only with the content.
 stamp = mkdir -p $(@D)/reports; \
-	{ echo '$(2)'; md5sum $(1); } | md5sum > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	{ echo '$(2)'; md5sum $(1); } | md5sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(LAYOUT_HOOKS)
 
@@ -261,26 +261,62 @@ $(OUT)/%.png: $(OUT)/%.def flow/picture.tcl
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Every level from a clean build to GDS and a whole sign-off run on each,
-# partitions first and one at a time, then the project's own checks. Every
-# run goes ahead past a failure, and the target fails at the end if any did.
+# Every level of both revisions from a clean build to GDS, a whole sign-off
+# run on each, and the project's own checks. The layouts go side by side as
+# in CI. Whole runs go two at a time on 7 cores each, partitions first, since
+# three runs side by side took the machine's 47 GB. Every run goes ahead past
+# a failure, and the target fails at the end if any did. RELEASE=1 applies
+# the release bars, and RECORD=1 writes the runs' figures to runs/signoff.csv.
 SIGNOFF_LEVELS := rc_cluster rc_engine rhone_corr
 SIGNOFF_REVS   := 1 2
+SIGNOFF_JOBS   := 2
+SIGNOFF_CORES  := 7
+SIGNOFF_FLAGS  := $(if $(RELEASE),--release) $(if $(RECORD),--record)
+SIGNOFF_OUT    := build/signoff-verdicts
+
+SIGNOFF_KEYS    := $(foreach rev,$(SIGNOFF_REVS),$(foreach level,$(SIGNOFF_LEVELS),$(level)-r$(rev)))
+SIGNOFF_LAYOUTS := $(addprefix signoff-layout-,$(SIGNOFF_KEYS))
+SIGNOFF_RUNS    := $(addprefix signoff-run-,$(SIGNOFF_KEYS))
+signoff-level = $(firstword $(subst -r, ,$(1)))
+signoff-rev   = $(lastword $(subst -r, ,$(1)))
+
+.PHONY: signoff-clean $(SIGNOFF_LAYOUTS) $(SIGNOFF_RUNS)
 
 signoff:
-	@failed=0; \
-	for rev in $(SIGNOFF_REVS); do \
-		for level in $(SIGNOFF_LEVELS); do \
-			$(MAKE) --no-print-directory clean LEVEL=$$level REV=$$rev; \
-			$(MAKE) --no-print-directory layout LEVEL=$$level REV=$$rev \
-				SDC=constraints/$$level.sdc VIEWS_SDC=constraints/$$level.views.sdc \
-				|| { failed=1; echo "signoff: $$level r$$rev has no layout"; continue; }; \
-			signoff run signoff/$$level.toml -D rev=$$rev --out build/signoff-$$level-r$$rev \
-				|| { failed=1; echo "signoff: $$level r$$rev fails"; }; \
-		done; \
-	done; \
-	$(MAKE) --no-print-directory -k checks || failed=1; \
-	exit $$failed
+	@rm -rf $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory signoff-clean
+	@$(MAKE) --no-print-directory -j3 $(SIGNOFF_LAYOUTS)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS)
+	@$(MAKE) --no-print-directory -k checks > $(SIGNOFF_OUT)/checks.log 2>&1 \
+		&& echo "PASS  checks" >> $(SIGNOFF_OUT)/verdicts \
+		|| echo "FAIL  checks, see $(SIGNOFF_OUT)/checks.log" >> $(SIGNOFF_OUT)/verdicts
+	@echo "----------------------------------------------------------------"
+	@cat $(SIGNOFF_OUT)/verdicts
+	@! grep -qv '^PASS' $(SIGNOFF_OUT)/verdicts
+
+signoff-clean:
+	@$(foreach key,$(SIGNOFF_KEYS),rm -rf build/$(call signoff-level,$(key))_r$(call signoff-rev,$(key));)
+
+$(SIGNOFF_LAYOUTS): signoff-layout-%:
+	@$(MAKE) --no-print-directory layout LEVEL=$(call signoff-level,$*) REV=$(call signoff-rev,$*) \
+		SDC=constraints/$(call signoff-level,$*).sdc VIEWS_SDC=constraints/$(call signoff-level,$*).views.sdc \
+		> $(SIGNOFF_OUT)/layout-$*.log 2>&1 \
+		|| echo "FAIL  $* has no layout, see $(SIGNOFF_OUT)/layout-$*.log" >> $(SIGNOFF_OUT)/verdicts
+
+$(SIGNOFF_RUNS): signoff-run-%:
+	@signoff run signoff/$(call signoff-level,$*).toml -D rev=$(call signoff-rev,$*) -j $(SIGNOFF_CORES) \
+		$(SIGNOFF_FLAGS) --out build/signoff-$(call signoff-level,$*)-r$(call signoff-rev,$*) \
+		> $(SIGNOFF_OUT)/run-$*.log 2>&1; \
+	echo "$$(tail -n 1 $(SIGNOFF_OUT)/run-$*.log | grep -q '^SIGNOFF PASS' && echo PASS || echo FAIL)  $* $$(tail -n 1 $(SIGNOFF_OUT)/run-$*.log)" \
+		>> $(SIGNOFF_OUT)/verdicts
+
+# A top waits for its partitions: its layout streams their GDS, and its run
+# reads their verdicts.
+$(foreach rev,$(SIGNOFF_REVS),$(eval signoff-layout-rhone_corr-r$(rev): \
+	$(foreach level,$(filter-out rhone_corr,$(SIGNOFF_LEVELS)),signoff-layout-$(level)-r$(rev))))
+$(foreach rev,$(SIGNOFF_REVS),$(eval signoff-run-rhone_corr-r$(rev): \
+	$(foreach level,$(filter-out rhone_corr,$(SIGNOFF_LEVELS)),signoff-run-$(level)-r$(rev))))
 
 clean:
 	rm -rf $(OUT)
@@ -292,4 +328,3 @@ FORCE:
 # -----------------------------------------------------------------------------
 include checks.mk
 include ci.mk
-include handoff.mk

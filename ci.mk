@@ -14,7 +14,7 @@ CI_REVS   := 1 2
 # A step that fails counts as pending when signoff/pending has a row for its
 # key, so that a known miss can land. A listed step that passes fails until
 # its row is removed. Its log is build/ci/KEY.log.
-ci_step = if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then \
+ci_step = mkdir -p $(CI_OUT); if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then \
 		if grep -q '^$(1)[[:space:]]' signoff/pending; then \
 			echo "FAIL     $(1) passed, so its row in signoff/pending must go"; \
 		else \
@@ -26,65 +26,97 @@ ci_step = if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then \
 		echo "FAIL     $(1)"; tail -n 15 $(CI_OUT)/$(1).log | sed 's/^/    /'; \
 	fi | tee -a $(CI_OUT)/results
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan test-floorplan-check
+# -----------------------------------------------------------------------------
+# Schedule
+# -----------------------------------------------------------------------------
+# Every step is a target of its own, and one make with CI_JOBS slots runs
+# them side by side: the four partition layouts and the bench steps first,
+# each top once its partitions are routed, and the checks of a revision once
+# its top is routed. A layout runs at THREADS (4), as every recorded layout
+# did, so that it repeats exactly. Three layouts at 4 threads and a bench
+# step fit the machine's 15 cores; four layouts would oversubscribe them.
+CI_JOBS := 4
+
+CI_PARTITIONS := rc_cluster rc_engine
+CI_SIGNOFF    := $(addprefix ci-signoff-,$(CI_LEVELS))
+CI_FLOW_PARTS := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_PARTITIONS),ci-flow-$(level)-r$(rev)))
+CI_FLOW_TOPS  := $(foreach rev,$(CI_REVS),ci-flow-rhone_corr-r$(rev))
+CI_EQUIV      := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-equiv-$(level)-r$(rev)))
+CI_EARLY      := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-early-$(level)-r$(rev)))
+CI_FLOORPLAN  := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-floorplan-$(level)-r$(rev)))
+
+# Longest first: make starts prerequisites in the order given.
+CI_STEPS := $(filter ci-flow-rc_cluster-%,$(CI_FLOW_PARTS)) $(firstword $(CI_SIGNOFF)) \
+	$(filter ci-flow-rc_engine-%,$(CI_FLOW_PARTS)) $(wordlist 2,3,$(CI_SIGNOFF)) \
+	$(CI_FLOW_TOPS) ci-floorplan-test $(CI_EQUIV) ci-equiv-test $(CI_EARLY) $(CI_FLOORPLAN)
+
+.PHONY: ci ci-steps $(CI_STEPS) test-floorplan-check
 
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory ci-signoff
-	@$(MAKE) --no-print-directory ci-flow
-	@$(MAKE) --no-print-directory ci-equiv
-	@$(MAKE) --no-print-directory ci-early
-	@$(MAKE) --no-print-directory ci-floorplan
-	@echo "----------------------------------------------------------------"
-	@pending=$$(grep -c '^PENDING' $(CI_OUT)/results || true); \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps; \
+	echo "----------------------------------------------------------------"; \
+	echo "wall time: $$(( $$(date +%s) - start )) s with $(CI_JOBS) jobs of $(THREADS) threads" \
+		| tee $(CI_OUT)/wall_time; \
+	sort -k2 $(CI_OUT)/results > $(CI_OUT)/results.sorted; \
+	pending=$$(grep -c '^PENDING' $(CI_OUT)/results || true); \
 	passed=$$(grep -c '^PASS' $(CI_OUT)/results || true); \
 	failed=$$(grep -c '^FAIL' $(CI_OUT)/results || true); \
+	steps=$$(echo $(CI_STEPS) | wc -w); \
 	echo "pending: $$pending, listed in signoff/pending"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$failed failed, of $$steps steps"; \
+	test $$failed -eq 0 && test $$((passed + pending)) -eq $$steps
+
+ci-steps: $(CI_STEPS)
 
 # Lock, design, bench, coverage and mutants at every level
-ci-signoff:
-	@mkdir -p $(CI_OUT)
-	@$(foreach level,$(CI_LEVELS),\
-		$(call ci_step,signoff-$(level),\
-			signoff run signoff/$(level).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff-ci-$(level));)
+$(CI_SIGNOFF): ci-signoff-%:
+	@$(call ci_step,signoff-$*,\
+		signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff-ci-$*)
 
-# Full-size layout through the final stage, partitions first. The top is
-# laid out against the routed partitions, which are built to their GDS. Each
-# step fails on a router rule, an unrouted net, an illegal macro, a loose
-# supply or negative slack at either corner.
-ci-flow:
-	@mkdir -p $(CI_OUT)
-	@$(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),\
-		$(call ci_step,flow-$(level)-r$(rev),\
-			$(MAKE) --no-print-directory final LEVEL=$(level) REV=$(rev));))
+# Full-size layout through the final stage. The top is laid out against the
+# routed partitions, which are built to their GDS. Each step fails on a
+# router rule, an unrouted net, an illegal macro, a loose supply or negative
+# slack in either mode at either corner.
+ci-level = $(firstword $(subst -r, ,$(1)))
+ci-rev   = $(lastword $(subst -r, ,$(1)))
+
+$(CI_FLOW_PARTS) $(CI_FLOW_TOPS): ci-flow-%:
+	@$(call ci_step,flow-$*,\
+		$(MAKE) --no-print-directory final LEVEL=$(call ci-level,$*) REV=$(call ci-rev,$*))
+
+$(foreach rev,$(CI_REVS),$(eval ci-flow-rhone_corr-r$(rev): \
+	$(foreach level,$(CI_PARTITIONS),ci-flow-$(level)-r$(rev))))
+
+# The checks of a revision wait for its top, whose build also streams the
+# partitions' GDS.
+$(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),$(eval \
+	ci-equiv-$(level)-r$(rev) ci-early-$(level)-r$(rev) ci-floorplan-$(level)-r$(rev): \
+	ci-flow-rhone_corr-r$(rev))))
 
 # Last netlist of each level against the RTL, and the check on its bad case
-.PHONY: ci-equiv
-ci-equiv:
-	@mkdir -p $(CI_OUT)
-	@$(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),\
-		$(call ci_step,equiv-$(level)-r$(rev),\
-			$(MAKE) --no-print-directory equiv LEVEL=$(level) REV=$(rev));))
+$(CI_EQUIV): ci-equiv-%:
+	@$(call ci_step,equiv-$*,\
+		$(MAKE) --no-print-directory equiv LEVEL=$(call ci-level,$*) REV=$(call ci-rev,$*))
+
+ci-equiv-test: ci-equiv-rhone_corr-r1
 	@$(call ci_step,equiv-check-test,\
 		$(MAKE) --no-print-directory test-equiv LEVEL=rhone_corr REV=1)
 
 # Constraints and taps on each placed layout
-ci-early:
-	@mkdir -p $(CI_OUT)
-	@$(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),\
-		$(call ci_step,early-$(level)-r$(rev),\
-			signoff run signoff/$(level).toml --early build/$(level)_r$(rev)/7_placed.def \
-				-D rev=$(rev) --out build/signoff-ci-early-$(level)-r$(rev));))
+$(CI_EARLY): ci-early-%:
+	@$(call ci_step,early-$*,\
+		signoff run signoff/$(call ci-level,$*).toml --early build/$(call ci-level,$*)_r$(call ci-rev,$*)/7_placed.def \
+			-D rev=$(call ci-rev,$*) --out build/signoff-ci-early-$*)
 
 # Floorplan and scan targets on each placed layout, and the check's own case
-ci-floorplan:
-	@mkdir -p $(CI_OUT)
-	@$(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),\
-		$(call ci_step,floorplan-$(level)-r$(rev),\
-			env LEVEL=$(level) REV=$(rev) $(PNR) checks/floorplan_check.tcl);))
+$(CI_FLOORPLAN): ci-floorplan-%:
+	@$(call ci_step,floorplan-$*,\
+		env LEVEL=$(call ci-level,$*) REV=$(call ci-rev,$*) $(PNR) checks/floorplan_check.tcl)
+
+ci-floorplan-test:
 	@$(call ci_step,floorplan-check-test,$(MAKE) --no-print-directory test-floorplan-check)
 
 # -----------------------------------------------------------------------------
