@@ -328,3 +328,4 @@ FORCE:
 # -----------------------------------------------------------------------------
 include checks.mk
 include ci.mk
+include handoff.mk
