@@ -153,10 +153,28 @@ set_false_path -hold -from $reset_in
 # two clocks through synchronizers, and the request and read data are held
 # stable while they are sampled. Bound every such path to one core period,
 # ignoring clock latency, and drop hold, which the handshake makes irrelevant.
-# The same bounds hold in shift, where they also take the hold check off the
-# one step of the last chain from a clk_ring flop to a clk_core flop. That
-# step must be safe by construction, with a lockup latch on clk_ring.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+if {$::sdc_mode eq "func"} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+    set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+}
+
+# In shift the two clocks run in phase at 10 ns, and chain 15 steps between
+# them through lockup latches, which are timed as they stand. The latch on
+# clk_ring passes its bit at the falling edge, half a ring period before the
+# core flop after it samples. Every scan flop takes SI there, but the cells'
+# timing arcs check D whatever SE holds, so the crossings' own paths into the
+# D pins of core registers would take hold buffers sized to the 300 ps
+# between the trees, and those would break the crossing bound in func. Shift
+# leaves those D pins untimed from clk_ring. The synchronizers' first stages
+# are plain flops on no chain, and the next capture reloads them.
+if {$::sdc_mode eq "shift"} {
+    set core_d_pins {}
+    foreach pin [all_registers -clock clk_core -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend core_d_pins $pin
+        }
+    }
+    set_false_path -from [get_clocks clk_ring] -to $core_d_pins
+}

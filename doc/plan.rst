@@ -609,18 +609,31 @@ pin edge needs a 5.4 um pin channel (section 7.4), so at 117 um only about
 For this reason the engine may be up to about 10 um wider than its area
 figure.
 
-The outline was fixed again at RTL freeze from the placed cell area, by the
-same rule. The placed cluster holds 8,760 um2 of cells, and the clock tree
-and the hold buffers at the SRAM inputs add about 650 um2 after placement, so
-the cluster is 2,650 sites (143.10 um) wide. The engine keeps 2,250 sites
-(121.50 um). The table below gives the outline of both revisions and the
-utilization measured on the final layouts of the flow (run record 003).
+The outline was fixed again at RTL freeze by the same rule, from the cells of
+the routed first revision, which include the clock tree and the hold buffers
+at the SRAM inputs. The table below gives the derivation. The width is the
+area at 60% divided by the height, rounded up to whole sites, and stays
+within the outline's die area (29,200 um2 and 24,400 um2).
+
+=========  ==========  ==========  ===========  ============  ==========
+Partition  Cell area   Macro area  Area at 60%  Sites         Width
+=========  ==========  ==========  ===========  ============  ==========
+cluster    9,397 um2   8,020 um2   29,028 um2   2,563, 2,577  139.158 um
+engine     5,430 um2   9,129 um2   24,265 um2   2,142, 2,153  116.262 um
+=========  ==========  ==========  ===========  ============  ==========
+
+Each sites column gives the figure at 60% and the figure used. At 116.262 um
+the engine's foot holds its three macro columns, the shape table and a pin
+channel beside each pin edge, with the middle column 21.8 um east of the
+west one and 18 um between the shape table and the east column. The table
+below gives the outline of both revisions and the utilization measured on
+the final layouts of the flow (runs F12 to F15 of the runs table).
 
 =========  ==========  ==================  ===========  ===========
 Partition  Width       Height, REV 1 / 2   Final REV 1  Final REV 2
 =========  ==========  ==================  ===========  ===========
-cluster    143.10 um   209.79 / 195.75 um  58.7%        63.0%
-engine     121.50 um   209.79 / 195.75 um  57.5%        61.7%
+cluster    139.158 um  209.79 / 195.75 um  60.3%        64.9%
+engine     116.262 um  209.79 / 195.75 um  60.5%        65.2%
 =========  ==========  ==================  ===========  ===========
 
 7.2 Die and partitions
@@ -632,9 +645,9 @@ pins of all four clusters then face the engine. A channel of 44 rows
 (11.88 um) runs along the south and north sides of the row. Note that 12 um
 is not a whole number of rows, and 45 rows (12.15 um) would break the 12 um
 limit. The gaps between partitions and the margins at the west and east ends
-are 11.988 um (222 sites). With the cluster width of RTL freeze the die is
-765.83 x 233.55 um (3.28 to 1) in the first revision and 765.83 x 219.51 um
-(3.49 to 1) in the second.
+are 11.988 um (222 sites). With the partition widths of RTL freeze the die
+is 744.822 x 233.55 um (173,953 um2, 3.19 to 1) in the first revision and
+744.822 x 219.51 um (163,496 um2, 3.39 to 1) in the second.
 
 The table below gives the placement of the partitions. The second revision
 keeps the same origins.
@@ -642,11 +655,11 @@ keeps the same origins.
 ==============  ===========  =========  ========  ===================
 Instance        Orientation  x (um)     y (um)    Size, REV 1 (um)
 ==============  ===========  =========  ========  ===================
-``u_cluster0``  R0           11.988     11.88     143.10 x 209.79
-``u_cluster1``  R0           167.076    11.88     143.10 x 209.79
-``u_engine``    R0           322.164    11.88     121.50 x 209.79
-``u_cluster2``  MY           455.652    11.88     143.10 x 209.79
-``u_cluster3``  MY           610.740    11.88     143.10 x 209.79
+``u_cluster0``  R0           11.988     11.88     139.158 x 209.79
+``u_cluster1``  R0           163.134    11.88     139.158 x 209.79
+``u_engine``    R0           314.280    11.88     116.262 x 209.79
+``u_cluster2``  MY           442.530    11.88     139.158 x 209.79
+``u_cluster3``  MY           593.676    11.88     139.158 x 209.79
 ==============  ===========  =========  ========  ===================
 
 7.3 Layers and channels
@@ -772,7 +785,7 @@ once, in the frame of the cluster, and appear mirrored in ``u_cluster2`` and
 
 The tracking-processor subsystem to the north takes 6% of the die height
 (14.01 um) along the north edge. The second revision gives up the
-northernmost 52 rows (14.04 um). The die becomes 702.00 x 219.51 um and each
+northernmost 52 rows (14.04 um). The die becomes 744.822 x 219.51 um and each
 partition 195.75 um tall, with its width, origin and south edge unchanged.
 The north channel moves down with the partitions' north edges and stays
 11.88 um wide.
