@@ -240,10 +240,6 @@ sources.VSS = [
     ["M9",  704.2,  92.0], ["M9",  704.2,  96.0], ["M9",  704.2, 100.0], ["M9",  704.2, 104.0], ["M9",  704.2, 108.0],
     ["M9",  704.2, 142.0], ["M9",  704.2, 146.0], ["M9",  704.2, 150.0], ["M9",  704.2, 154.0], ["M9",  704.2, 158.0],
     ["M9",  704.2, 192.0], ["M9",  704.2, 196.0], ["M9",  704.2, 200.0], ["M9",  704.2, 204.0], ["M9",  704.2, 208.0],
-    ["M9",  754.2,  42.0], ["M9",  754.2,  46.0], ["M9",  754.2,  50.0], ["M9",  754.2,  54.0], ["M9",  754.2,  58.0],
-    ["M9",  754.2,  92.0], ["M9",  754.2,  96.0], ["M9",  754.2, 100.0], ["M9",  754.2, 104.0], ["M9",  754.2, 108.0],
-    ["M9",  754.2, 142.0], ["M9",  754.2, 146.0], ["M9",  754.2, 150.0], ["M9",  754.2, 154.0], ["M9",  754.2, 158.0],
-    ["M9",  754.2, 192.0], ["M9",  754.2, 196.0], ["M9",  754.2, 200.0], ["M9",  754.2, 204.0], ["M9",  754.2, 208.0],
 ]
 
 # -----------------------------------------------------------------------------
