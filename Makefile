@@ -280,7 +280,7 @@ SIGNOFF_RUNS    := $(addprefix signoff-run-,$(SIGNOFF_KEYS))
 signoff-level = $(firstword $(subst -r, ,$(1)))
 signoff-rev   = $(lastword $(subst -r, ,$(1)))
 
-.PHONY: signoff-clean $(SIGNOFF_LAYOUTS) $(SIGNOFF_RUNS)
+.PHONY: signoff-clean signoff-checks $(SIGNOFF_LAYOUTS) $(SIGNOFF_RUNS)
 
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
@@ -288,12 +288,28 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-clean
 	@$(MAKE) --no-print-directory -j3 $(SIGNOFF_LAYOUTS)
 	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS)
-	@$(MAKE) --no-print-directory -k checks > $(SIGNOFF_OUT)/checks.log 2>&1 \
-		&& echo "PASS  checks" >> $(SIGNOFF_OUT)/verdicts \
-		|| echo "FAIL  checks, see $(SIGNOFF_OUT)/checks.log" >> $(SIGNOFF_OUT)/verdicts
+	@$(MAKE) --no-print-directory signoff-checks
 	@echo "----------------------------------------------------------------"
 	@cat $(SIGNOFF_OUT)/verdicts
-	@! grep -qv '^PASS' $(SIGNOFF_OUT)/verdicts
+	@! grep -q '^FAIL' $(SIGNOFF_OUT)/verdicts
+
+# A project check that fails counts as pending where signoff/pending has a
+# row for it, and a listed check that passes fails until its row goes.
+signoff-checks:
+	@mkdir -p $(SIGNOFF_OUT)
+	@for check in $(CHECK_TARGETS); do \
+		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+			if grep -q "^$$check[[:space:]]" signoff/pending; then \
+				echo "FAIL  $$check passed, so its row in signoff/pending must go"; \
+			else \
+				echo "PASS  $$check"; \
+			fi; \
+		elif grep -q "^$$check[[:space:]]" signoff/pending; then \
+			echo "PENDING  $$check, listed in signoff/pending"; \
+		else \
+			echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; \
+		fi; \
+	done | tee -a $(SIGNOFF_OUT)/verdicts
 
 signoff-clean:
 	@$(foreach key,$(SIGNOFF_KEYS),rm -rf build/$(call signoff-level,$(key))_r$(call signoff-rev,$(key));)

@@ -16,8 +16,10 @@ SCAN_CHECKS := $(foreach rev,$(CHECK_REVS),$(foreach level,$(CHECK_LEVELS),check
 
 # Each check runs all its items before it fails, and 'make -k checks' runs
 # every check past a failing one.
-checks: check-reset-x check-scan check-slvt check-channels check-pins check-estimator-loop \
-	check-flat check-clock-tree
+CHECK_TARGETS := check-reset-x check-scan check-slvt check-channels check-pins \
+	check-estimator-loop check-flat check-clock-tree
+
+checks: $(CHECK_TARGETS)
 
 # -----------------------------------------------------------------------------
 # Four-state reset run of the top-level RTL
