@@ -227,10 +227,11 @@ M9     1.6 um    10 um, vertical      mesh, under the bumps
 The chip connects the block at M9. The straps run north to south over the
 core, with ``VSS`` centred at x = 4.2 + 10n um and ``VDD`` at x = 9.2 + 10n um from
 the block's origin in R0, so the rails alternate every 5 um. Bumps on a
-50 um array must land on straps of their own rail. The static analysis fed
-``VDD`` from 16 um bumps at (25 + 50i, 25 + 50j) um and ``VSS`` at
-(50 + 50i, 50 + 50j) um, each on the nearest strap of its rail, and a bump
-map that differs must be analysed again. Note that the abstract blocks M9
+50 um array must land on straps of their own rail. The sign-off drop
+analysis feeds ``VDD`` from 16 um bumps centred at (29.2 + 50i, 25 + 50j) um
+and ``VSS`` at (54.2 + 50i, 50 + 50j) um, each on a strap of its rail and at
+heights that both revisions have. A bump map that differs must be analysed
+again. Note that the abstract blocks M9
 whole and carries ``VDD`` and ``VSS`` as the ends of the M8 straps on the
 west and east edges, so the M9 straps are taken from the GDS.
 
