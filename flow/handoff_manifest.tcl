@@ -111,6 +111,7 @@ if {[catch {exec git rev-parse --short HEAD} commit]} {
 set manifest [open $handoff/manifest.txt w]
 puts $manifest "Rhone-CORR hand-off, revision $revision"
 puts $manifest "Checkout at hand-off: $checkout"
+puts $manifest "The work folder holds the hand-off sessions' logs and is no part of the set."
 puts $manifest ""
 puts $manifest "Files"
 puts $manifest [format "%-38s %11s  %-32s  %-8s  %s" file bytes md5 run from]
