@@ -23,11 +23,11 @@ cells (estimate)       about 300,000           about 300,000
 =====================  ======================  ======================
 
 The cell count adds the partitions' final layouts of run record 003 and the
-top's placed cells. The block is
-placed in R0, or in MY where the chip wants the sample input on the east
-side. Its north edge must face the tracking-processor subsystem, so R180 and
-MX are not used. The abstract blocks every layer from M1 to M9 over the whole
-outline, so no chip wire may cross the block.
+top's placed cells. The block is placed in R0, or in MY where the chip wants
+the sample input on the east side. Its north edge must face the
+tracking-processor subsystem, so R180 and MX are not used. The abstract
+blocks every layer from M1 to M9 over the whole outline, so no chip wire may
+cross the block.
 
 The SRAMs are the platform's fakeram macros, which have abstracts and
 typical-only timing views but no layout. The GDS holds an empty cell for each
@@ -67,7 +67,9 @@ File                            Contents
 
 ``manifest.txt`` lists every file of the set with its size and checksum, the
 run that made it and the layout file it came from, and ends with the
-checksums of those layout files. The run records are kept in ``runs/``.
+checksums of those layout files. The ``work`` folder beside it holds the
+logs of the hand-off sessions and is no part of the set. The run records
+are kept in ``runs/``.
 
 The timing models and the constraints cover the corners below.
 
@@ -225,15 +227,15 @@ M9     1.6 um    10 um, vertical      mesh, under the bumps
 =====  ========  ===================  ==========================================
 
 The chip connects the block at M9. The straps run north to south over the
-core, with ``VSS`` centred at x = 4.2 + 10n um and ``VDD`` at x = 9.2 + 10n um from
-the block's origin in R0, so the rails alternate every 5 um. Bumps on a
-50 um array must land on straps of their own rail. The sign-off drop
-analysis feeds ``VDD`` from 16 um bumps centred at (29.2 + 50i, 25 + 50j) um
-and ``VSS`` at (54.2 + 50i, 50 + 50j) um, each on a strap of its rail and at
-heights that both revisions have. A bump map that differs must be analysed
-again. Note that the abstract blocks M9
-whole and carries ``VDD`` and ``VSS`` as the ends of the M8 straps on the
-west and east edges, so the M9 straps are taken from the GDS.
+core, with ``VSS`` centred at x = 4.2 + 10n um and ``VDD`` at
+x = 9.2 + 10n um from the block's origin in R0, so the rails alternate every
+5 um. Bumps on a 50 um array must land on straps of their own rail. The
+sign-off drop analysis feeds ``VDD`` from 16 um bumps centred at
+(29.2 + 50i, 25 + 50j) um and ``VSS`` at (54.2 + 50i, 50 + 50j) um, each on
+a strap of its rail and at heights that both revisions have. A bump map
+that differs must be analysed again. Note that the abstract blocks M9 whole
+and carries ``VDD`` and ``VSS`` as the ends of the M8 straps on the west and
+east edges, so the M9 straps are taken from the GDS.
 
 A cell in a partition sees the drop of the top at the partition's M6 pins
 plus the drop inside the partition. The 2% limit per rail is therefore
@@ -241,17 +243,17 @@ shared between the levels as the table below gives, at 0.63 V. The chip's
 own drop up to the bumps is outside it.
 
 =========  =====  ========  ==========================================
-Level      Share  Drop      Measured, first revision (runs S5 to S7)
+Level      Share  Drop      Estimate, first revision (runs S5 to S7)
 =========  =====  ========  ==========================================
 partition  0.5%   3.15 mV   cluster 0.18%, engine 0.23%
 top        1.5%   9.45 mV   1.18%
 total      2.0%   12.6 mV
 =========  =====  ========  ==========================================
 
-The whole block drew 354 mW in the workload run of the same sign-off (run
-S7). The drop analysis takes each SRAM at 1.0 mW, 43 mW in all. The second
-revision has not been through a whole sign-off run, and its figures are kept
-in the table of runs.
+The whole block drew an estimated 354 mW in the workload run of the same
+sign-off (run S7). The drop analysis takes each SRAM at 1.0 mW, 43 mW in
+all. The second revision has not been through a whole sign-off run, and its
+figures are kept in the table of runs.
 
 8. Second revision
 ==================
