@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rails and lower straps
 # -----------------------------------------------------------------------------
 # A partition's M6 straps are its supply pins, which the top joins through M7.
+# The top's M9 straps are its own supply pins, where the chip's bumps land.
 if {[llength $::env(PARTITIONS)]} {
-    define_pdn_grid -name core -voltage_domains CORE
+    define_pdn_grid -name core -voltage_domains CORE -pins M9
 } else {
     define_pdn_grid -name core -voltage_domains CORE -pins M6
 }
