@@ -75,6 +75,51 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; test_mode is 0 in functional use"
 
 # -----------------------------------------------------------------------------
+# Bench
+# -----------------------------------------------------------------------------
+# Runs of the top's bench that the design's own list leaves out: late chip
+# fills, and bursts of sample words that overrun every cluster. The files are
+# those of the design's bench.
+[[extra_bench]]
+top      = "rc_tb"
+plusargs = ["+test=t5", "+test=overruns"]
+files    = [
+    "rtl/rc_chip_router.sv",
+    "rtl/rc_combiner.sv",
+    "rtl/rc_command_split.sv",
+    "rtl/rc_discriminator.sv",
+    "rtl/rc_dump_merge.sv",
+    "rtl/rc_dump_queue.sv",
+    "rtl/rc_engine.sv",
+    "rtl/rc_engine_node.sv",
+    "rtl/rc_estimator.sv",
+    "rtl/rc_formatter.sv",
+    "rtl/rc_meas_queue.sv",
+    "rtl/rc_multiplier.sv",
+    "rtl/rc_queue.sv",
+    "rtl/rc_reset_control.sv",
+    "rtl/rc_ring_bridge.sv",
+    "rtl/rc_ring_node.sv",
+    "rtl/rc_round_robin.sv",
+    "rtl/rc_sample_path.sv",
+    "rtl/rc_smoother.sv",
+    "rtl/rc_sram_256x128.sv",
+    "rtl/rc_sram_256x64.sv",
+    "rtl/rc_sync.sv",
+    "rtl/rc_top_registers.sv",
+    "rtl/rhone_corr.sv",
+    "model/rc_model_pkg.sv",
+    "tb/rc_tb_pkg.sv",
+    "tb/rc_tb.sv",
+    "sim/ICGx1_ASAP7_75t_R.sv",
+    "sim/fakeram7_128x64.sv",
+    "sim/fakeram7_256x32.sv",
+    "sim/fakeram7_64x256.sv",
+    "sim/fakeram_256x128.sv",
+    "sim/fakeram_256x64.sv",
+]
+
+# -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
 [[allow]]

@@ -264,6 +264,25 @@ from   = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_nod
 reason = "the request's address, write data and tag, and the acknowledge's read data and status, are held while the far side samples them under its synchronized toggle"
 
 # -----------------------------------------------------------------------------
+# Bench
+# -----------------------------------------------------------------------------
+# The late chip fill run, built from the files of the design's bench.
+[[extra_bench]]
+top      = "rc_tb"
+plusargs = ["+test=t5"]
+files    = [
+    "model/rc_model_pkg.sv",
+    "tb/rc_tb_pkg.sv",
+    "tb/rc_tb.sv",
+    "sim/ICGx1_ASAP7_75t_R.sv",
+    "sim/fakeram7_128x64.sv",
+    "sim/fakeram7_256x32.sv",
+    "sim/fakeram7_64x256.sv",
+    "sim/fakeram_256x128.sv",
+    "sim/fakeram_256x64.sv",
+]
+
+# -----------------------------------------------------------------------------
 # Mutants
 # -----------------------------------------------------------------------------
 # The mutant build reads this module through Yosys, which writes the quarter

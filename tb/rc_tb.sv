@@ -328,6 +328,7 @@ module rc_tb;
     int         channel;
     route   = command_route(word);
     channel = int'(word[59:51]);
+    if (verbose) $display("command %h channel %0d cycle %0d", word[63:60], channel, when);
     if (route[0]) void'(push_update(0, channel, UPDATE_COMMAND, word, 2'd0, 1'b0, when, when));
     if (route[1]) void'(push_update(1, channel, UPDATE_COMMAND, word, 2'd0, 1'b0, when, when));
     if (route[2] && unknown_count < 65535) unknown_count++;
@@ -761,6 +762,7 @@ module rc_tb;
 
     // chip fills
     if (chip_fill_valid && !core_in_reset) begin
+      if (verbose) $display("fill channel %0d half %0d cycle %0d", chip_fill_channel, chip_fill_half, cycle);
       void'(push_update(0, int'(chip_fill_channel), UPDATE_FILL, {32'd0, chip_fill_data}, 2'd0,
                         chip_fill_half, cycle, cycle));
     end
@@ -1069,17 +1071,20 @@ module rc_tb;
 
   // Words change on the falling edge. Verilator with --timing can let a
   // nonblocking drive from a process resumed at the rising edge reach the
-  // design in that same edge.
-  task automatic feed_words(int count, int spacing);
+  // design in that same edge. With pairs set, words come two in consecutive
+  // cycles every twice the spacing, so that a cluster's sample queue fills.
+  task automatic feed_words(int count, int spacing, bit pairs = 1'b0);
     for (int i = 0; i < count; i++) begin
       @(negedge clk_core);
       smp_in_valid <= 1'b1;
       smp_in_data  <= next_word(words_fed);
       words_fed++;
-      @(negedge clk_core);
-      smp_in_valid <= 1'b0;
-      smp_in_data  <= '0;
-      repeat (spacing - 2) @(negedge clk_core);
+      if (!pairs || i % 2 == 1 || i == count - 1) begin
+        @(negedge clk_core);
+        smp_in_valid <= 1'b0;
+        smp_in_data  <= '0;
+        repeat ((pairs ? 2 * spacing - 1 : spacing) - 2) @(negedge clk_core);
+      end
     end
   endtask
 
@@ -1175,7 +1180,8 @@ module rc_tb;
 
     // Every prompt starts a few chips below half B and crosses into it, so
     // each channel reads both halves and asks for a refill, and the chip
-    // link stalls at random.
+    // link stalls at random. Every channel runs four estimator iterations,
+    // which is the engine's heaviest load.
     chip_ready_mode = 1;
     for (int c = 0; c < 512; c++) begin
       int channel;
@@ -1183,6 +1189,7 @@ module rc_tb;
       settings = random_config(channel, seed);
       settings.signal_type = (channel % 2) ? 2'd3 : 2'd0;
       settings.window      = 6'(24 + channel % 8);
+      settings.iterations  = 2'd3;
       setup_channel(channel, settings);
     end
     write_shape(4'b1001);
@@ -1271,6 +1278,7 @@ module rc_tb;
     register_check(bank_address(170, 1, 0));
     register_check(bank_address(170, 1, 1));
     register_check(bank_address(170, 2, 0));
+    for (int w = 0; w < 4; w++) register_check({3'd4, 2'b01, 9'd170, 2'(w)});
     register_check({3'd2, 13'h1005});
     register_check({3'd4, 13'h1002});
     register_check({3'd4, 13'h1000});
@@ -1424,14 +1432,28 @@ module rc_tb;
 
   task automatic run_backpressure();
     int group [$];
+    int crowd [$];
     int tag;
     bit answered;
     ring_answer_t answer;
+    channel_config_t settings;
     // Three channels share lane 0 of cluster 0, so its dump buffer is still
     // full at its next dump while the measurement link is stalled.
     group = '{2, 20, 9, 103, 510};
     drops_allowed = 1'b1;
     setup_group(group, 12'd1, 2);
+
+    // Sixteen channels in other lanes dump first in blocks 2 and 3, while the
+    // link is stalled. A record then waits in the front slot for an estimator
+    // context while the queue slot it came from takes a record of a later
+    // block and another signal type.
+    for (int k = 0; k < 16; k++) begin
+      crowd.push_back(128 * (k % 4) + 32 * (1 + k / 4 % 3) + 2 * k);
+      settings = random_config(crowd[k], seed);
+      settings.signal_type = 2'((k / 2) % 2);
+      settings.length      = 12'(3 + k % 2);
+      setup_channel(crowd[k], settings);
+    end
     write_shape(4'b0011);
     wait_commands();
     meas_ready_mode = 2;
@@ -1487,11 +1509,13 @@ module rc_tb;
     settings.signal_type = 2'd3;
     setup_channel(near, settings);
 
-    // Late refills. Seven channels of one cluster have their fills held and
-    // then released together, which is more than the cluster's fill credits.
-    for (late = LATE_FIRST; late < LATE_FIRST + 7; late++) begin
+    // Late refills. Seven channels in each of two clusters have their fills
+    // held and then released together, which is more than each cluster's
+    // fill credits.
+    for (int i = 0; i < 14; i++) begin
+      late = LATE_FIRST + 128 * (i / 7) + i % 7;
       settings = random_config(late, seed);
-      settings.window      = 6'(28 - 3 * (late - LATE_FIRST));
+      settings.window      = 6'(28 - 3 * (i % 7));
       settings.fraction    = 32'h0;
       settings.code_rate   = 32'd167_772_160;
       settings.reflected   = 8'd16;
@@ -1504,21 +1528,115 @@ module rc_tb;
     branches_done = 0;
     fork
       begin
-        feed_words(384, 164);
+        feed_words(384, 164, 1'b1);
         branches_done++;
       end
     join_none
     wait_block(2);
     wait_until(block_start[2] + BLOCK_CYCLES + 2000);
-    for (late = LATE_FIRST; late < LATE_FIRST + 7; late++) fill_hold[late] = 1'b0;
+    // each cluster's fills go out back to back
+    for (int i = 0; i < 14; i++) fill_hold[LATE_FIRST + 128 * (i / 7) + i % 7] = 1'b0;
+    for (int cluster = LATE_FIRST / 128; cluster < LATE_FIRST / 128 + 2; cluster++) begin
+      foreach (fill_held[i]) begin
+        if (fill_held[i].channel / 128 == cluster) begin
+          fill_held[i].due = cycle + 10;
+          fill_queue.push_back(fill_held[i]);
+        end
+      end
+    end
+    fill_held.delete();
+    join_branches(1);
+    drain();
+  endtask
+
+  // Late fills. Each channel asks for half A in block 0 and its fill is held.
+  // Channel RENEWED_CHANNEL then gets a new satellite and channel
+  // DISABLED_CHANNEL is disabled, both before their fills arrive. The fill of
+  // RESET_CHANNEL arrives after a core reset. No late fill may be written.
+  localparam int RENEWED_CHANNEL  = 7;
+  localparam int DISABLED_CHANNEL = 140;
+  localparam int RESET_CHANNEL    = 300;
+
+  // window in the design and in the model, against the chips last commanded
+  task automatic window_check(int channel, longint first_chip);
+    logic [63:0] window;
+    lane_state_t state;
+    window = {chip_half(channel, first_chip + 32), chip_half(channel, first_chip)};
+    state  = settled_lane(channel);
+    if (state.chips !== window) begin
+      fail($sformatf("model: channel %0d window %h, expected %h", channel, state.chips, window));
+    end
+    register_check(bank_address(channel, 3, 0));
+    register_check(bank_address(channel, 3, 1));
+  endtask
+
+  task automatic run_t5();
+    channel_config_t settings;
+    int              late [$];
+    fill_t           stale [$];
+    late = '{RENEWED_CHANNEL, DISABLED_CHANNEL, RESET_CHANNEL};
+
+    // trailing tap leaves half A in block 0
+    foreach (late[i]) begin
+      settings = random_config(late[i], seed);
+      settings.window      = 6'd28;
+      settings.fraction    = 32'h0;
+      settings.reflected   = 8'd16;
+      settings.signal_type = 2'd0;
+      setup_channel(late[i], settings);
+      fill_hold[late[i]] = 1'b1;
+    end
+    write_shape(4'b0001);
+    wait_commands();
+    branches_done = 0;
+    fork
+      begin
+        feed_words(3 * 64, 164);
+        branches_done++;
+      end
+    join_none
+
+    // new satellite and disable while the fills are held
+    wait_block(1);
+    wait_until(block_start[1] + 5000);
+    if (fill_held.size() != 3) fail($sformatf("%0d refill requests held, expected 3", fill_held.size()));
+    settings = random_config(RENEWED_CHANNEL, seed + 1);
+    send_command(code_phase_command(RENEWED_CHANNEL, settings.fraction, 6'd10, settings.segment));
+    send_command(chips_command(RENEWED_CHANNEL, 1'b0, chip_half(RENEWED_CHANNEL, 1000)));
+    send_command(chips_command(RENEWED_CHANNEL, 1'b1, chip_half(RENEWED_CHANNEL, 1032)));
+    send_command(setup_command(RENEWED_CHANNEL, 12'd1, 2'd0, 1'b1));
+    send_command(setup_command(DISABLED_CHANNEL, 12'd1, 2'd0, 1'b0));
+
+    // stale fills arrive before block 2, whose slot of the new satellite
+    // reads half A
+    wait_until(block_start[1] + 8000);
     while (fill_held.size() > 0) begin
       fill_t fill;
-      fill     = fill_held.pop_front();
-      fill.due = cycle + 10;
-      fill_queue.push_back(fill);
+      fill = fill_held.pop_front();
+      if (fill.channel == RESET_CHANNEL) begin
+        stale.push_back(fill);
+      end else begin
+        fill.due = cycle + 10;
+        fill_queue.push_back(fill);
+      end
     end
     join_branches(1);
     drain();
+    window_check(RENEWED_CHANNEL, 1000);
+    window_check(DISABLED_CHANNEL, 0);
+
+    // fill for a request made before a core reset
+    assert_core_reset();
+    repeat (40) @(posedge clk_core);
+    release_core_reset();
+    wait_core_ready();
+    foreach (stale[i]) begin
+      stale[i].due = cycle + 10;
+      fill_queue.push_back(stale[i]);
+    end
+    while (fill_queue.size() > 0) @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
+    window_check(RESET_CHANNEL, 0);
   endtask
 
   task automatic run_integrations();
@@ -1528,6 +1646,7 @@ module rc_tb;
     int              three;
     int              pilot;
     int              renewed;
+    int              crossing;
     sample_mode = 1;
 
     saturating = 161;
@@ -1565,6 +1684,29 @@ module rc_tb;
     settings.length      = 12'd2;
     settings.signal_type = 2'd0;
     setup_channel(renewed, settings);
+
+    // An L1C pilot whose prompt stays in the second half of a data chip for
+    // all of block 0, so that its prompt sums are large. Its narrow early
+    // tap, 1.125 chips ahead, leaves the BOC(6,1) chip at segment position 4
+    // between samples 416 and 417, the only pair of the block with a BOC(1,1)
+    // replica on its odd sample alone. The carrier phase turns the samples
+    // into Q, and a rho near 4 weights the prompt so that one step of that
+    // tap's Q sum moves the discriminator.
+    crossing = 12;
+    settings = random_config(crossing, seed);
+    settings.carrier_freq  = 32'd0;
+    settings.carrier_phase = 32'hE000_0000;
+    settings.code_rate     = 32'd3_355_443;
+    settings.fraction      = 32'd2_362_232_013;
+    settings.window        = 6'd10;
+    settings.segment       = 6'd3;
+    settings.narrow        = 8'd72;
+    settings.wide          = 8'd96;
+    settings.reflected     = 8'd200;
+    settings.signal_type   = 2'd3;
+    settings.rho           = 16'hFFFF;
+    settings.tau           = 12'hFFF;
+    setup_channel(crossing, settings);
     wait_commands();
 
     // The shape table is not cleared by reset, so every type is written
@@ -1611,6 +1753,9 @@ module rc_tb;
   localparam int BANK_WRITE_CHANNEL  = 35;
   localparam int SWEEP_LANE_FIRST    = 384 + 64;
   localparam int STATE_WRITE_CHANNEL = 384 + 25;
+  localparam int NEXT_SLOT_CHANNEL   = 64 + 6;
+  localparam int LENGTH_LANE_FIRST   = 128 + 32;
+  localparam int LENGTH_OFFSET       = -17;
 
   // register writes at slot phases
   task automatic register_writes_at_phases();
@@ -1635,6 +1780,8 @@ module rc_tb;
     int             index;
     longint         start;
     int             sweep [$];
+    int             next_slot [$];
+    int             length_lane [$];
     group   = '{BANK_WRITE_CHANNEL, 128 + 64 + 9, 256 + 96 + 17, STATE_WRITE_CHANNEL};
     for (int slot = 0; slot < 32; slot++) sweep.push_back(SWEEP_LANE_FIRST + slot);
     offsets = '{-60, -20, 0, 6, 14, 30, 48, 63, 70, 130, 250, 318, 326, 340, 360, 380, 400, 430,
@@ -1643,6 +1790,12 @@ module rc_tb;
                 OP_SETUP, OP_CHIPS};
     setup_group(group, 12'd1, 2);
     setup_group(sweep, 12'd1, 2);
+    next_slot = '{NEXT_SLOT_CHANNEL};
+    setup_group(next_slot, 12'd1, 1);
+    for (int slot = 0; slot < 16; slot++) length_lane.push_back(LENGTH_LANE_FIRST + slot);
+    setup_group(length_lane, 12'd2, 1);
+    length_lane = '{LENGTH_LANE_FIRST + 31};
+    setup_group(length_lane, 12'd1, 1);
     write_shape(4'b0011);
 
     // every opcode, including unknown ones
@@ -1699,6 +1852,23 @@ module rc_tb;
                              weights_command(sweep[slot], 16'(10000 + 37 * slot), 16'(4000 + 11 * slot))});
         end
       end
+
+      // A SETUP of the channel in slot 31 of one lane comes one cycle later
+      // in each of slots 0 to 15, counted from the slot start. One of its
+      // accumulator writes then falls in the cycle before that lane loads a
+      // channel of another integration length.
+      if (block == 2 || block == 3) begin
+        for (int slot = 0; slot < 16; slot++) begin
+          events.push_back('{slot_start(block, slot) + LENGTH_OFFSET + slot + 16 * (block - 2),
+                             setup_command(LENGTH_LANE_FIRST + 31, 12'd1, 2'd0, 1'b1)});
+        end
+      end
+
+      // A command during the compute phase of the slot before its channel's
+      // takes effect in this block, because the channel is not yet in use.
+      start = slot_start(block, NEXT_SLOT_CHANNEL % 32);
+      value = mix(64'(block * 7 + 3));
+      events.push_back('{start - 120 - 25 * block, command(OP_CARRIER_PHASE, NEXT_SLOT_CHANNEL, {16'd0, value[31:0]})});
 
       // engine commands near the estimator
       start = slot_start(block, group[1] % 32) + SLOT_CYCLES + 64;
@@ -1788,6 +1958,15 @@ module rc_tb;
 
     // A burst of fills for one cluster arrives faster than its bank updates
     // take them, and the top must hold back those beyond the cluster's credits.
+    // No half was requested, so every fill is dropped and each window keeps
+    // the chips of its CHIPS commands.
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < FILL_BURST; i++) begin
+        send_command(chips_command(128 * k + 40 + i, 1'b0, chip_half(128 * k + 40 + i, 0)));
+        send_command(chips_command(128 * k + 40 + i, 1'b1, chip_half(128 * k + 40 + i, 32)));
+      end
+    end
+    wait_commands();
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < FILL_BURST; i++) begin
         fill_t fill;
@@ -1907,6 +2086,7 @@ module rc_tb;
       "commands":     run_commands();
       "registers":    run_registers();
       "overruns":     run_overruns();
+      "t5":           run_t5();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     reconcile_drops();
