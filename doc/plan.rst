@@ -1112,9 +1112,69 @@ Figure                                Definition                             Lim
 ====================================  =====================================  =========
 
 The first limit is 512 channels x 512 samples per block of 12,288 cycles. The
-other runs are those named in the design review table, and ``overruns``,
-which feeds three bursts of 30 blocks at one word in 5 cycles and reads every
-cluster's overrun counter after each (28, 56 and 84).
+workload runs four estimator iterations on every channel, which is the
+engine's heaviest load. The other runs are those named in the design review
+table, ``overruns``, which feeds three bursts of 30 blocks at one word in 5
+cycles and reads every cluster's overrun counter after each (28, 56 and 84),
+and ``t5``. In ``t5`` three channels ask for half A in block 0, and their
+fills are held. One channel is then given a new satellite (CODE_PHASE, two
+CHIPS and SETUP), one is disabled by SETUP, and the third goes through a core
+reset, all before their fills arrive. Every late fill must be dropped, so each
+window holds the chips last commanded, in the design and in the model, and the
+new satellite's next record matches the model. The cluster's configuration
+also runs ``t5`` and ``overruns``, and the top's ``t5``, as extra runs of the
+same testbench.
+
+Some runs also hold cases that the mutant check showed to be untested. The
+refill run feeds its words in pairs on consecutive cycles, so that each
+cluster's sample queue holds two, and releases the held fills of two clusters,
+seven back to back for each. The backpressure run stalls the measurement link
+until a record waits in the engine's front slot while its queue slot takes a
+record of a later block. The commands run sends a command in the compute phase
+of the slot before its channel's, and SETUP commands that meet the swap-in of a
+channel with another integration length. The integrations run has an L1C pilot
+whose narrow early tap leaves a BOC(6,1) chip between the two samples of a
+pair, with a prompt large enough that the discriminator shows that tap.
+
+At each level the mutant check draws 30 mutants from all modules and 20 from
+control logic. The mutants in the table below survive because no input
+sequence can tell them from the design.
+
+=======  ======================================  ==========================================
+Level    Mutant                                  Reason
+=======  ======================================  ==========================================
+cluster  reset of ``prime`` and ``prime_1`` in   both follow ``load``, which the sequencer
+         the lane lost                           resets, within two cycles of a reset that
+                                                 lasts at least two ring cycles, and the
+                                                 registers they steer are reset or loaded
+                                                 again before their next use
+cluster  ``in_block`` of the sample buffer       the top counts words from its own reset,
+         stuck at 1                              which ends two cycles before the
+                                                 cluster's, so the first word that a
+                                                 cluster takes is always a block start
+engine   reset of ``value_valid`` in the         it follows ``select_active``, which is
+         combiner lost                           reset, one cycle later, and every stage
+                                                 behind it is reset
+engine   reset of ``shape_ready`` in the         the stages follow ``table_read``, which is
+         estimator lost                          reset, within four cycles
+engine   the estimator's ``result_i`` and        passes start at least 3 cycles apart, so
+         ``result_q`` loaded in every cycle      the history term and the product hold from
+                                                 offset 14 to the state write at offset 16
+top      claim of a cluster's dump buffer        the record merge grants a cluster only on
+         taken with no record waiting            a request that already reflects its last
+                                                 claim
+top      bit 6 of ``around`` stuck at 1 in the   for window bit 7, ``around`` is at least
+         ``>= 33`` compare of the code NCO       36, so the compare holds either way
+top      ``request_tag`` of the ring node, two   the busy level keeps every late
+         mutants                                 acknowledge out (review finding S6), so
+                                                 the tag never decides
+top      test enable of a lane clock gate        a lane changes only on a load or a
+         stuck at 1                              sample, so its clock running while it
+                                                 waits changes nothing
+top      entry 7 of the measurement queue        entry 7 holds a beat only while the queue
+         loaded in every cycle                   is full, when the engine has no credit
+                                                 and its data stays at that beat
+=======  ======================================  ==========================================
 
 11.2 Project checks
 -------------------
@@ -1159,15 +1219,19 @@ record or the check that gave them.
 Check                       Result
 ==========================  ===================================================
 testbench, Verilator        9 runs pass at the top and 8 in each partition's
-                            configuration, in the sign-off tool's build;
-                            workload figures 21,333 and 5 (run record 002
-                            and later runs)
-testbench, four-state       9 runs pass
+                            configuration, in the sign-off tool's build, and
+                            the extra runs (``t5`` at the top, ``t5`` and
+                            ``overruns`` in the cluster) pass in its coverage
+                            and mutant builds; workload figures 21,333 and 5
+                            (run record 002 and later runs)
+testbench, four-state       10 runs pass
 lane unit test              4,095 blocks integrated and saturated, passes
 coverage                    100% of lines at every level, branches 99.5% to
                             100%, with no exclusion
-mutants                     27 of 30 in the cluster and the engine, 26 of 30
-                            at the top (limit 26)
+mutants                     all modules 28 of 30 in the cluster, 29 of 30 in
+                            the engine and 26 of 30 at the top (limit 85%),
+                            control logic 20, 18 and 18 of 20 (limit 70%);
+                            each survivor is listed in section 11.1
 equivalence                 every level's routed netlist proved equal to its
                             RTL in both revisions
 four-state reset            passes, 78 controls known from reset release
