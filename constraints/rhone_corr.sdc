@@ -166,9 +166,10 @@ if {$::sdc_mode eq "func"} {
 # core flop after it samples. Every scan flop takes SI there, but the cells'
 # timing arcs check D whatever SE holds, so the crossings' own paths into the
 # D pins of core registers would take hold buffers sized to the 300 ps
-# between the trees, and those would break the crossing bound in func. Shift
-# leaves those D pins untimed from clk_ring. The synchronizers' first stages
-# are plain flops on no chain, and the next capture reloads them.
+# between the trees, and those would break the crossing bound in func. In
+# shift those D pins keep the func bound from clk_ring and drop hold. The
+# synchronizers' first stages are plain flops on no chain, and the next
+# capture reloads them.
 if {$::sdc_mode eq "shift"} {
     set core_d_pins {}
     foreach pin [all_registers -clock clk_core -data_pins] {
@@ -176,5 +177,6 @@ if {$::sdc_mode eq "shift"} {
             lappend core_d_pins $pin
         }
     }
-    set_false_path -from [get_clocks clk_ring] -to $core_d_pins
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to $core_d_pins
+    set_false_path -hold -from [get_clocks clk_ring] -to $core_d_pins
 }
