@@ -1959,7 +1959,9 @@ module rc_tb;
     // A burst of fills for one cluster arrives faster than its bank updates
     // take them, and the top must hold back those beyond the cluster's credits.
     // No half was requested, so every fill is dropped and each window keeps
-    // the chips of its CHIPS commands.
+    // the chips of its CHIPS commands. The checked words are also written
+    // over the ring first, since the SRAMs start from any state in gate-level
+    // runs.
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < FILL_BURST; i++) begin
         send_command(chips_command(128 * k + 40 + i, 1'b0, chip_half(128 * k + 40 + i, 0)));
@@ -1967,6 +1969,12 @@ module rc_tb;
       end
     end
     wait_commands();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < FILL_BURST; i++) begin
+        value = mix(64'(64 * k + i) ^ 64'h0C1E);
+        register_write(bank_address(128 * k + 40 + i, 3, i % 2), value[31:0]);
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < FILL_BURST; i++) begin
         fill_t fill;
