@@ -1127,7 +1127,7 @@ same testbench.
 
 Some runs also hold cases that the mutant check showed to be untested. The
 refill run feeds its words in pairs on consecutive cycles, so that each
-cluster's sample queue holds two, and releases the held fills of two clusters,
+cluster's sample queue holds two, and releases the held fills of every cluster,
 seven back to back for each. The backpressure run stalls the measurement link
 until a record waits in the engine's front slot while its queue slot takes a
 record of a later block. The commands run sends a command in the compute phase

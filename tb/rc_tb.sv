@@ -1483,7 +1483,7 @@ module rc_tb;
     if (!answered || answer.data == 32'd0) fail("no record was held behind an earlier one");
   endtask
 
-  localparam int LATE_FIRST = 300;
+  localparam int LATE_FIRST = 44;
 
   task automatic run_refill();
     channel_config_t settings;
@@ -1509,10 +1509,9 @@ module rc_tb;
     settings.signal_type = 2'd3;
     setup_channel(near, settings);
 
-    // Late refills. Seven channels in each of two clusters have their fills
-    // held and then released together, which is more than each cluster's
-    // fill credits.
-    for (int i = 0; i < 14; i++) begin
+    // Late refills. Seven channels in each cluster have their fills held and
+    // then released together, which is more than the cluster's fill credits.
+    for (int i = 0; i < 28; i++) begin
       late = LATE_FIRST + 128 * (i / 7) + i % 7;
       settings = random_config(late, seed);
       settings.window      = 6'(28 - 3 * (i % 7));
@@ -1535,8 +1534,8 @@ module rc_tb;
     wait_block(2);
     wait_until(block_start[2] + BLOCK_CYCLES + 2000);
     // each cluster's fills go out back to back
-    for (int i = 0; i < 14; i++) fill_hold[LATE_FIRST + 128 * (i / 7) + i % 7] = 1'b0;
-    for (int cluster = LATE_FIRST / 128; cluster < LATE_FIRST / 128 + 2; cluster++) begin
+    for (int i = 0; i < 28; i++) fill_hold[LATE_FIRST + 128 * (i / 7) + i % 7] = 1'b0;
+    for (int cluster = 0; cluster < 4; cluster++) begin
       foreach (fill_held[i]) begin
         if (fill_held[i].channel / 128 == cluster) begin
           fill_held[i].due = cycle + 10;
