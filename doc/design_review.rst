@@ -224,7 +224,8 @@ check has not run.
        returns its credit. The chip's refill source answers the requests of
        a channel in order and drops those made before it gives the channel
        a new satellite (plan, section 4.4).
-     - Bench run ``t5``, which the testbench does not have yet.
+     - Bench run ``t5`` (late fills after a new satellite, a SETUP and a
+       core reset), in the model and the design.
    * - T6
      - In the workload with all channels at 4 iterations, 16 records arrive
        in 320 cycles. An estimator with one record at a time spends 44
