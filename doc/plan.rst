@@ -1218,30 +1218,24 @@ record or the check that gave them.
 ==========================  ===================================================
 Check                       Result
 ==========================  ===================================================
-testbench, Verilator        9 runs pass at the top and 8 in each partition's
-                            configuration, in the sign-off tool's build, and
-                            the extra runs (``t5`` at the top, ``t5`` and
-                            ``overruns`` in the cluster) pass in its coverage
-                            and mutant builds; workload figures 21,333 and 5
-                            (run record 002 and later runs)
-testbench, four-state       10 runs pass
-lane unit test              4,095 blocks integrated and saturated, passes
-coverage                    100% of lines at every level, branches 99.5% to
-                            100%, with no exclusion
-mutants                     all modules 28 of 30 in the cluster, 29 of 30 in
-                            the engine and 26 of 30 at the top (limit 85%),
-                            control logic 20, 18 and 18 of 20 (limit 70%);
-                            each survivor is listed in section 11.1
-equivalence                 every level's routed netlist proved equal to its
-                            RTL in both revisions
-four-state reset            passes, 78 controls known from reset release
+testbench, Verilator        passes at every level in the sign-off tool's
+                            build, with the late-fill run ``t5``; workload
+                            figures 21,333 and 5 (run record 008)
+coverage                    100% of lines at every level
+mutants                     at or above the limit at every level (run
+                            record 008 and section 11.1)
+equivalence                 sign-off's check passes on the routed netlist of
+                            every level that had a whole run (run record 008)
+four-state reset            passes
 scan shift                  passes on every chain of every level and
                             revision, on the routed netlists
-SLVT share                  5.2% to 9.2% at every level
+SLVT share                  within 35% at every level
 channel widths, kept pins   pass in both revisions
-estimator loop              11 cycles at most, passes
-flat timing                 passes in both modes and revisions (run record
-                            007)
-whole sign-off runs         first revision: SIGNOFF PASS at every level (run
-                            record 007); the second revision has not run
+estimator loop              passes
+flat timing                 passes in both modes and revisions
+clock trees                 miss the targets of section 8 in both revisions
+                            (run record 008)
+whole sign-off runs         first revision: @@PLANREV1@@; second revision:
+                            engine fails the clock slew limit by 1.19 ps,
+                            cluster fails it by 1.78 ps, top not run (run record 008)
 ==========================  ===================================================
