@@ -19,11 +19,11 @@ signal pins            486                     486
 signal layers          M2 to M7                M2 to M7
 supply mesh            M7 to M9                M7 to M9
 SRAM macros            43                      43
-cells (estimate)       about 300,000           about 300,000
+placed cells           305,521                 310,276
 =====================  ======================  ======================
 
-The cell count adds the partitions' final layouts of run record 003 and the
-top's placed cells. The block is placed in R0, or in MY where the chip wants
+The cell count adds the final layouts of every level (runs F12 to F17),
+taps and fillers left out. The block is placed in R0, or in MY where the chip wants
 the sample input on the east side. Its north edge must face the
 tracking-processor subsystem, so R180 and MX are not used. The abstract
 blocks every layer from M1 to M9 over the whole outline, so no chip wire may
@@ -233,9 +233,8 @@ x = 9.2 + 10n um from the block's origin in R0, so the rails alternate every
 sign-off drop analysis feeds ``VDD`` from 16 um bumps centred at
 (29.2 + 50i, 25 + 50j) um and ``VSS`` at (54.2 + 50i, 50 + 50j) um, each on
 a strap of its rail and at heights that both revisions have. A bump map
-that differs must be analysed again. Note that the abstract blocks M9 whole
-and carries ``VDD`` and ``VSS`` as the ends of the M8 straps on the west and
-east edges, so the M9 straps are taken from the GDS.
+that differs must be analysed again. The M9 straps are the block's supply
+pins in its abstract, and M9 is blocked between them.
 
 A cell in a partition sees the drop of the top at the partition's M6 pins
 plus the drop inside the partition. The 2% limit per rail is therefore
@@ -243,17 +242,17 @@ shared between the levels as the table below gives, at 0.63 V. The chip's
 own drop up to the bumps is outside it.
 
 =========  =====  ========  ==========================================
-Level      Share  Drop      Estimate, first revision (runs S5 to S7)
+Level      Share  Drop      Estimate, first revision (runs S8 to S11)
 =========  =====  ========  ==========================================
-partition  0.5%   3.15 mV   cluster 0.18%, engine 0.23%
-top        1.5%   9.45 mV   1.18%
+partition  0.5%   3.15 mV   cluster 0.23%, engine 0.18%
+top        1.5%   9.45 mV   1.28%
 total      2.0%   12.6 mV
 =========  =====  ========  ==========================================
 
-The whole block drew an estimated 354 mW in the workload run of the same
-sign-off (run S7). The drop analysis takes each SRAM at 1.0 mW, 43 mW in
-all. The second revision has not been through a whole sign-off run, and its
-figures are kept in the table of runs.
+The whole block drew an estimated 353 mW in the workload run of the
+same sign-off (run S11). The drop analysis takes each SRAM at 1.0 mW, 43 mW
+in all. The second revision's engine dropped 0.20% in its whole run (S9);
+its top has not been through one.
 
 8. Second revision
 ==================

@@ -1235,7 +1235,7 @@ estimator loop              passes
 flat timing                 passes in both modes and revisions
 clock trees                 miss the targets of section 8 in both revisions
                             (run record 008)
-whole sign-off runs         first revision: @@PLANREV1@@; second revision:
+whole sign-off runs         first revision: SIGNOFF PASS at every level; second revision:
                             engine fails the clock slew limit by 1.19 ps,
                             cluster fails it by 1.78 ps, top not run (run record 008)
 ==========================  ===================================================

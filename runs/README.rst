@@ -41,6 +41,25 @@ F11   rhone_corr   2     final        +14.9 ps   0          +9.9 ps    n/a      
 S5    rc_cluster   1     sign-off     +5.5 ps    0          +6.4 ps    n/a       0      9,397       007
 S6    rc_engine    1     sign-off     +14.7 ps   0          +7.9 ps    n/a       0      5,430       007
 S7    rhone_corr   1     sign-off     +8.7 ps    0          +9.6 ps    n/a       0      2,946       007
+G2    rhone_corr   1     global rt.   -51.7 ps   -816 ps    +9.2 ps    9         n/a    n/a         008
+F12   rc_cluster   1     final        +8.7 ps    0          +6.7 ps    1,842     0      9,538       008
+F13   rc_engine    1     final        +14.1 ps   0          +5.0 ps    9         0      5,596       008
+F14   rc_cluster   2     final        +0.5 ps    0          +6.7 ps    372       0      9,609       008
+F15   rc_engine    2     final        +15.0 ps   0          +7.7 ps    35        0      5,659       008
+F16   rhone_corr   1     final        +11.2 ps   0          +10.5 ps   1         0      3,235       008
+F17   rhone_corr   2     final        +13.5 ps   0          +10.2 ps   1         0      3,204       008
+X1    rc_cluster   1     final        -0.2 ps    -0.2 ps    n/a        n/a       0      n/a         008
+R1    rc_cluster   1     record       +3.8 ps    0          +4.4 ps    n/a       n/a    9,427       008
+R2    rc_engine    1     record       +13.8 ps   0          +6.0 ps    n/a       n/a    5,499       008
+R3    rc_engine    2     record       +16.5 ps   0          +7.7 ps    n/a       n/a    5,567       008
+R4    rc_cluster   2     record       +1.8 ps    0          +6.4 ps    n/a       n/a    9,505       008
+R5    rhone_corr   1     record       n/a        n/a        n/a        n/a       n/a    n/a         008
+R6    rhone_corr   2     record       +8.5 ps    0          +9.4 ps    n/a       n/a    2,902       008
+S8    rc_engine    1     sign-off     +13.8 ps   0          +6.0 ps    n/a       0      5,499       008
+S9    rc_engine    2     sign-off     +16.5 ps   0          +7.7 ps    n/a       0      5,567       008
+S10   rc_cluster   1     sign-off     +3.8 ps    0          +4.4 ps    n/a       0      9,427       008
+S11   rhone_corr   1     sign-off     +13.8 ps   0          +10.3 ps   n/a       0      2,920       008
+S12   rc_cluster   2     sign-off     +1.8 ps    0          +6.4 ps    n/a       0      9,505       008
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -52,6 +71,44 @@ simulation, S3 only its stale pending rows, and S4, the top, failed
 crossings, equivalence and the RTL check before the machine's memory limit
 stopped it. A second top run after those fixes failed sdc, exceptions and
 LVS and was stopped. S5 to S7 are the whole runs after the fixes, each SIGNOFF PASS.
-``signoff.csv`` holds the main figures of S2, S3 and S7, written by the
-sign-off command's ``--record`` option, and the later runs are compared
-with it.
+G2 is the first top layout of the new outline, whose shift constraints
+timed the crossings' D pins (record 008). F12 to F17 are the layouts of
+record 008, built at 4 threads from a clean checkout; F16 and F17 carry the
+top's M9 supply pins. X1 is the cluster with trunk buffers ahead of its
+clock tree, tried for the clock-tree specification and left out.
+
+R1 to R6 are the sign-off command's runs of the checks that give the
+recorded figures. R5 was stopped by the machine's memory limit, and R6 ran
+on a top layout that the shift constraints of record 008 then replaced; it
+failed the power check, which needs the partitions' verdicts, and the
+``constrained`` check that led to that change. S8 to S12 are the whole runs
+of record 008: S8, S9, S10 and S12 with the release bars, S11 with
+``--record``.
+
+``signoff.csv`` holds the main figures of each level and revision under the
+names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
+in runs of the checks that give them (record 008), and the whole runs are
+compared with it.
+
+2. CI wall time
+===============
+
+The table below gives the wall time of CI runs on a clean checkout. CI's
+time counts from its first step to its verdict, package installation
+included.
+
+=============================  ==========  =============================================
+CI run                         Wall time   Steps
+=============================  ==========  =============================================
+last CI of record 007          4,769 s     every step one after another
+layouts of record 008          14 min      six layouts to GDS, three at a time at 4
+                                           threads (the layout part of ``make
+                                           signoff``), measured on the clean checkout
+=============================  ==========  =============================================
+
+CI now runs its steps side by side (``ci.mk``): the four partition layouts
+and the three bench steps first, each top once its partitions are routed,
+and each revision's equivalence, early sign-off and floorplan checks once
+its top is routed, in four slots. Its own wall time is printed at its end
+and is the next row of this table. Whether it reaches the aim of 30
+minutes has not been measured yet.
