@@ -100,9 +100,12 @@ clock_tree_synthesis \
 # -----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # -----------------------------------------------------------------------------
-# Each SRAM joins the leaf net that clocks most of its capture registers,
-# provided that net still hangs below the SRAM's own clock net through tree
-# buffers alone, so that no clock gate is added or lost on the way.
+# Each SRAM joins the leaf net whose driver stands nearest its clock pin,
+# among the nets that still hang below the SRAM's own clock net through tree
+# buffers alone, so that no clock gate is added or lost on the way. The leaf
+# of the SRAM's capture registers could stand 70 um from the pin: its wire
+# then passed 105 ps of slew to the pin and over 60 ps to registers along it
+# at the typical corner.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -110,28 +113,6 @@ proc net_driver {net} {
         }
     }
     return ""
-}
-
-proc capture_clock_net {inst} {
-    set count {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            set clock [[$load getInst] findITerm CLK]
-            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-                dict incr count [[$clock getNet] getName]
-            }
-        }
-    }
-    set best ""
-    dict for {net number} $count {
-        if {$best eq "" || $number > [dict get $count $best]} {
-            set best $net
-        }
-    }
-    return $best
 }
 
 proc tree_root {net_name} {
@@ -145,19 +126,72 @@ proc tree_root {net_name} {
     }
 }
 
-# The SRAM's clock pin weighs on its leaf, whose registers then passed the
-# 60 ps clock slew limit at the typical corner (62 ps, and 60.6 ps behind a
-# BUFx12), so the leaf driver becomes a BUFx16f.
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf nets: driven by a tree buffer, clocking registers and driving no
+# further tree buffer, each with the centre of its driver. A net higher in
+# the tree may also clock a register or two: an SRAM hung there ran 112 ps
+# ahead of the registers' mean.
+proc leaf_nets {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {BUF*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set registers 0
+        set buffers 0
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK"} {
+                incr registers
+            } elseif {[$load isInputSignal]
+                      && [string match {BUF*} [[[$load getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+        if {$registers > 0 && $buffers == 0} {
+            dict set leaves [$net getName] [box_centre [$inst getBBox]]
+        }
+    }
+    return $leaves
+}
+
+proc nearest_leaf {inst root leaves} {
+    lassign [box_centre [[$inst findITerm clk] getBBox]] x y
+    set best ""
+    dict for {net centre} $leaves {
+        lassign $centre cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {($best eq "" || $distance < $best_distance) && [tree_root $net] eq $root} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# The SRAM's 25 fF clock pin weighs on its leaf, whose registers then passed
+# the 60 ps clock slew limit at the typical corner (62 ps, and 60.6 ps behind
+# a BUFx12), so the leaf driver becomes a BUFx16f.
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set leaves [leaf_nets]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
 set hung 0
 dict for {name root} $sram_clocks {
     set inst [$block findInst $name]
-    set leaf [capture_clock_net $inst]
-    if {$leaf eq "" || [tree_root $leaf] ne $root} {
+    lassign [nearest_leaf $inst $root $leaves] leaf distance
+    if {$leaf eq ""} {
         set leaf $root
         puts "cts: $name stays on $root"
     } else {
         incr hung
+        puts [format "cts: %s on %s, driver %.1f um from the pin" $name $leaf [expr {$distance / $micron}]]
         set driver [net_driver [$block findNet $leaf]]
         if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
             $driver swapMaster $strong
