@@ -63,7 +63,9 @@ stamp = mkdir -p $(@D)/reports; \
 	{ echo '$(2)'; md5sum $(1); } | md5sum > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(LAYOUT_HOOKS)
+# Every stage of the top reads the partitions' views, so their content is in
+# every stage's sum: a top placed against older views was not placed again.
+FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(LAYOUT_HOOKS) $(PARTITION_VIEWS)
 
 .PHONY: all synth floorplan pdn scan global stitch place picture partitions clean FORCE
 .PHONY: cts groute route final views layout gds signoff
