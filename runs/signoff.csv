@@ -57,31 +57,31 @@ rc_engine-r2,timed_endpoints,31096
 rc_engine-r2,wire_length_um,271302
 rhone_corr-r1,bench_channel_samples_per_kcycle,21333
 rhone_corr-r1,bench_forward_latency_cycles,5
-rhone_corr-r1,cell_area_um2,2911.32
+rhone_corr-r1,cell_area_um2,2968.01
 rhone_corr-r1,core_area_um2,173551
 rhone_corr-r1,die_area_um2,173953
 rhone_corr-r1,excepted_endpoints,328
 rhone_corr-r1,exceptions,12
-rhone_corr-r1,hold_slack_ns,0.009557
+rhone_corr-r1,hold_slack_ns,0.010125
 rhone_corr-r1,max_delays_ns,0.6788
 rhone_corr-r1,period_ns,0.6788
-rhone_corr-r1,power_mw,10.6858
-rhone_corr-r1,setup_slack_ns,0.007952
+rhone_corr-r1,power_mw,352.332
+rhone_corr-r1,setup_slack_ns,0.016367
 rhone_corr-r1,synth_cells,11310
 rhone_corr-r1,timed_endpoints,17196
-rhone_corr-r1,wire_length_um,401552
+rhone_corr-r1,wire_length_um,404579
 rhone_corr-r2,bench_channel_samples_per_kcycle,21333
 rhone_corr-r2,bench_forward_latency_cycles,5
-rhone_corr-r2,cell_area_um2,2850.75
+rhone_corr-r2,cell_area_um2,2971.87
 rhone_corr-r2,core_area_um2,163094
 rhone_corr-r2,die_area_um2,163496
 rhone_corr-r2,excepted_endpoints,328
 rhone_corr-r2,exceptions,12
-rhone_corr-r2,hold_slack_ns,0.009617
+rhone_corr-r2,hold_slack_ns,0.009311
 rhone_corr-r2,max_delays_ns,0.6788
 rhone_corr-r2,period_ns,0.6788
-rhone_corr-r2,power_mw,10.5149
-rhone_corr-r2,setup_slack_ns,0.007929
+rhone_corr-r2,power_mw,351.327
+rhone_corr-r2,setup_slack_ns,-0.001002
 rhone_corr-r2,synth_cells,11310
 rhone_corr-r2,timed_endpoints,17196
-rhone_corr-r2,wire_length_um,398053
+rhone_corr-r2,wire_length_um,399092
