@@ -11,6 +11,11 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
+# A level may repair setup on extracted wires to a wider margin than before
+# routing (routed_setup_margin in the level's settings).
+if {[info exists routed_setup_margin]} {
+    set setup_margin $routed_setup_margin
+}
 run_hook routed
 
 # -----------------------------------------------------------------------------

@@ -53,6 +53,12 @@ set clock_skew      30
 set setup_margin    10
 set hold_margin     10
 
+# The sign-off timer read the command input ports of the second revision
+# 11.5 ps below this tool (cmd_data[12] at +11.5 ps here, -1.0 ps there),
+# since it finds the budgets' mean clock arrival 14 ps later. The repair on
+# extracted wires therefore aims 20 ps above it.
+set routed_setup_margin 20
+
 # -----------------------------------------------------------------------------
 # Placement and routing
 # -----------------------------------------------------------------------------
