@@ -1220,22 +1220,25 @@ Check                       Result
 ==========================  ===================================================
 testbench, Verilator        passes at every level in the sign-off tool's
                             build, with the late-fill run ``t5``; workload
-                            figures 21,333 and 5 (run record 008)
+                            figures 21,333 and 5 (run record 009)
 coverage                    100% of lines at every level
 mutants                     at or above the limit at every level (run
-                            record 008 and section 11.1)
+                            record 009 and section 11.1)
 equivalence                 sign-off's check passes on the routed netlist of
-                            every level that had a whole run (run record 008)
+                            every level of both revisions (run record 009)
 four-state reset            passes
 scan shift                  passes on every chain of every level and
                             revision, on the routed netlists
 SLVT share                  within 35% at every level
 channel widths, kept pins   pass in both revisions
 estimator loop              passes
-flat timing                 passes in both modes and revisions
-clock trees                 miss the targets of section 8 in both revisions
-                            (run record 008)
-whole sign-off runs         first revision: SIGNOFF PASS at every level; second revision:
-                            engine fails the clock slew limit by 1.19 ps,
-                            cluster fails it by 1.78 ps, top not run (run record 008)
+flat timing                 fails func setup at the top's command inputs in
+                            both revisions (-3.0 and -11.6 ps); hold and
+                            shift pass (run record 009)
+clock trees                 miss the targets of section 8 in both revisions;
+                            partition skew and SRAM pin slew now meet them
+                            (run record 009)
+whole sign-off runs         SIGNOFF PASS with the release bars for both
+                            partitions of both revisions; tops: see run
+                            record 009, section 5
 ==========================  ===================================================

@@ -60,6 +60,33 @@ S9    rc_engine    2     sign-off     +16.5 ps   0          +7.7 ps    n/a      
 S10   rc_cluster   1     sign-off     +3.8 ps    0          +4.4 ps    n/a       0      9,427       008
 S11   rhone_corr   1     sign-off     +13.8 ps   0          +10.3 ps   n/a       0      2,920       008
 S12   rc_cluster   2     sign-off     +1.8 ps    0          +6.4 ps    n/a       0      9,505       008
+F18   rc_cluster   1     final        +1.5 ps    0          +6.3 ps    1,210     0      9,326       009
+F19   rc_engine    1     final        +3.0 ps    0          +6.9 ps    7         0      5,432       009
+F20   rc_cluster   2     final        +1.9 ps    0          +6.3 ps    212       0      9,349       009
+F21   rc_engine    2     final        +17.1 ps   0          +7.5 ps    1         0      5,392       009
+F22   rhone_corr   1     final        +14.6 ps   0          +10.1 ps   1         0      3,282       009
+F23   rhone_corr   2     final        +10.5 ps   0          +7.6 ps    1         0      3,268       009
+K1    rc_cluster   1     clocks       +0.5 ps    0          +5.0 ps    n/a       n/a    n/a         009
+K2    rc_cluster   2     clocks       +3.0 ps    0          +8.2 ps    n/a       n/a    n/a         009
+K3    rc_engine    1     clocks       +7.0 ps    0          +6.8 ps    n/a       n/a    n/a         009
+K4    rc_engine    2     clocks       +15.2 ps   0          +7.4 ps    n/a       n/a    n/a         009
+R7    rc_engine    1     record       +7.0 ps    0          +6.8 ps    n/a       n/a    5,335       009
+R8    rc_engine    2     record       +15.2 ps   0          +7.4 ps    n/a       n/a    5,300       009
+R9    rc_cluster   1     record       +0.5 ps    0          +5.0 ps    n/a       n/a    9,215       009
+R10   rc_cluster   2     record       +3.0 ps    0          +8.2 ps    n/a       n/a    9,246       009
+R11   rhone_corr   1     record       +8.0 ps    0          +9.6 ps    n/a       n/a    2,911       009
+R12   rhone_corr   2     record       +7.9 ps    0          +9.6 ps    n/a       n/a    2,851       009
+S13   rc_engine    1     sign-off     +7.0 ps    0          +6.8 ps    n/a       0      5,335       009
+S14   rc_cluster   1     sign-off     +0.5 ps    0          +5.0 ps    n/a       0      9,215       009
+S15   rc_engine    2     sign-off     +15.2 ps   0          +7.4 ps    n/a       0      5,300       009
+S16   rc_cluster   2     sign-off     +3.0 ps    0          +8.2 ps    n/a       0      9,246       009
+R13   rhone_corr   1     record       +16.4 ps   0          +10.1 ps   n/a       n/a    2,968       009
+R14   rhone_corr   2     record       -1.0 ps    -2.4 ps    +9.3 ps    n/a       n/a    2,972       009
+S17   rhone_corr   1     sign-off     n/a        n/a        n/a        n/a       n/a    n/a         009
+S18   rhone_corr   2     sign-off     -1.0 ps    -2.4 ps    n/a        n/a       n/a    n/a         009
+F24   rhone_corr   1     final        +20.1 ps   0          +10.1 ps   1         0      3,282       009
+F25   rhone_corr   2     final        +21.2 ps   0          +7.6 ps    1         0      3,267       009
+K5    rhone_corr   2     slack        +9.0 ps    0          +9.3 ps    n/a       n/a    n/a         009
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -85,6 +112,18 @@ failed the power check, which needs the partitions' verdicts, and the
 of record 008: S8, S9, S10 and S12 with the release bars, S11 with
 ``--record``.
 
+F18 to F23 are the layouts of record 009, in which each SRAM clock pin
+hangs on its nearest leaf; the clean checkout of the release built the same
+layouts. K1 to K4 are the sign-off command's slack and clocks checks alone
+on those partitions. R7 to R12 wrote the figures of every level on them; R11
+and R12 ran on tops whose placement predated the partitions' new views and
+were written again by R13 and R14 on the clean checkout, after S13 to S16.
+S13 to S18 are the release runs of record 009. S17 and S18 were stopped
+before their end and wrote no report, so their row gives only what their
+logs print; the same layouts' figures are those of R13 and R14. F24 and F25 are the tops
+after the release, whose repair on extracted wires aims 20 ps of setup, and
+K5 is sign-off's slack check alone on F25.
+
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
 in runs of the checks that give them (record 008), and the whole runs are
@@ -104,11 +143,13 @@ last CI of record 007          4,769 s     every step one after another
 layouts of record 008          14 min      six layouts to GDS, three at a time at 4
                                            threads (the layout part of ``make
                                            signoff``), measured on the clean checkout
+CI of commit c7b9501           1,290 s     the steps side by side in four slots
+                                           (``ci.mk``), as reported by the CI service
 =============================  ==========  =============================================
 
 CI now runs its steps side by side (``ci.mk``): the four partition layouts
 and the three bench steps first, each top once its partitions are routed,
 and each revision's equivalence, early sign-off and floorplan checks once
-its top is routed, in four slots. Its own wall time is printed at its end
-and is the next row of this table. Whether it reaches the aim of 30
-minutes has not been measured yet.
+its top is routed, in four slots. Its own wall time is printed at its end.
+The first CI of this schedule took 1,290 s (21.5 minutes), within the aim
+of 30 minutes; its 90 minute time-out stays as a bound on a stalled step.
