@@ -145,6 +145,8 @@ layouts of record 008          14 min      six layouts to GDS, three at a time a
                                            signoff``), measured on the clean checkout
 CI of commit c7b9501           1,290 s     the steps side by side in four slots
                                            (``ci.mk``), as reported by the CI service
+``make ci`` of commit 71805c3  1,453 s     the same on a clean checkout on this
+                                           machine, 29 of 29 steps passing
 =============================  ==========  =============================================
 
 CI now runs its steps side by side (``ci.mk``): the four partition layouts
