@@ -87,6 +87,13 @@ S18   rhone_corr   2     sign-off     -1.0 ps    -2.4 ps    n/a        n/a      
 F24   rhone_corr   1     final        +20.1 ps   0          +10.1 ps   1         0      3,282       009
 F25   rhone_corr   2     final        +21.2 ps   0          +7.6 ps    1         0      3,267       009
 K5    rhone_corr   2     slack        +9.0 ps    0          +9.3 ps    n/a       n/a    n/a         009
+F26   rhone_corr   2     final        +21.7 ps   0          +7.5 ps    n/a       0      3,268       010
+F27   rhone_corr   2     final        +6.5 ps    0          +0.6 ps    n/a       0      3,407       010
+F28   rhone_corr   2     final        +3.6 ps    0          -2.8 ps    n/a       0      3,486       010
+S19   rc_engine    1     sign-off     +7.0 ps    0          +6.8 ps    n/a       0      5,335       010
+S20   rc_cluster   1     sign-off     +0.5 ps    0          +5.0 ps    n/a       0      9,215       010
+S21   rc_cluster   2     sign-off     +3.0 ps    0          +8.2 ps    n/a       0      9,246       010
+S22   rc_engine    2     sign-off     +15.2 ps   0          +7.4 ps    n/a       0      5,300       010
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -123,6 +130,14 @@ before their end and wrote no report, so their row gives only what their
 logs print; the same layouts' figures are those of R13 and R14. F24 and F25 are the tops
 after the release, whose repair on extracted wires aims 20 ps of setup, and
 K5 is sign-off's slack check alone on F25.
+
+F26 to F28 are the second revision's top with three changes tried for flat
+timing (record 010): the repair on extracted wires aiming 30 ps, and each
+partition clock pin one tree stage earlier with its leaf buffer taken out
+(F27) or moved one level up (F28); none was kept, and their overflow was not
+read. S19 to S22 are the partitions' whole runs with the release bars on the
+clean checkout of record 010, whose layouts equal those of S13 to S16, and
+which gave the same figures.
 
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
