@@ -1220,25 +1220,25 @@ Check                       Result
 ==========================  ===================================================
 testbench, Verilator        passes at every level in the sign-off tool's
                             build, with the late-fill run ``t5``; workload
-                            figures 21,333 and 5 (run record 009)
+                            figures 21,333 and 5 (run record 010)
 coverage                    100% of lines at every level
 mutants                     at or above the limit at every level (run
-                            record 009 and section 11.1)
+                            record 010 and section 11.1)
 equivalence                 sign-off's check passes on the routed netlist of
-                            every level of both revisions (run record 009)
+                            every level of both revisions (run record 010)
 four-state reset            passes
 scan shift                  passes on every chain of every level and
                             revision, on the routed netlists
 SLVT share                  within 35% at every level
 channel widths, kept pins   pass in both revisions
 estimator loop              passes
-flat timing                 fails func setup at the top's command inputs in
-                            both revisions (-3.0 and -11.6 ps); hold and
-                            shift pass (run record 009)
+flat timing                 passes in the first revision (+2.5 ps); fails
+                            func setup at the top's command inputs in the
+                            second (-1.7 ps); hold and shift pass (run
+                            record 010)
 clock trees                 miss the targets of section 8 in both revisions;
-                            partition skew and SRAM pin slew now meet them
-                            (run record 009)
-whole sign-off runs         SIGNOFF PASS with the release bars for both
-                            partitions of both revisions; tops: see run
-                            record 009, section 5
+                            partition skew and SRAM pin slew meet them
+                            (run record 010)
+whole sign-off runs         SIGNOFF PASS with the release bars at every
+                            level of both revisions (run record 010)
 ==========================  ===================================================

@@ -94,6 +94,12 @@ S19   rc_engine    1     sign-off     +7.0 ps    0          +6.8 ps    n/a      
 S20   rc_cluster   1     sign-off     +0.5 ps    0          +5.0 ps    n/a       0      9,215       010
 S21   rc_cluster   2     sign-off     +3.0 ps    0          +8.2 ps    n/a       0      9,246       010
 S22   rc_engine    2     sign-off     +15.2 ps   0          +7.4 ps    n/a       0      5,300       010
+R15   rhone_corr   1     record       +19.0 ps   0          +10.1 ps   n/a       n/a    2,968       010
+R16   rhone_corr   2     record       +9.0 ps    0          +9.3 ps    n/a       n/a    2,971       010
+S23   rhone_corr   1     sign-off     +19.0 ps   0          +10.1 ps   n/a       n/a    2,968       010
+S24   rhone_corr   2     sign-off     +9.0 ps    0          +9.3 ps    n/a       n/a    2,971       010
+S25   rhone_corr   1     sign-off     +19.0 ps   0          +10.1 ps   n/a       0      2,968       010
+S26   rhone_corr   2     sign-off     +9.0 ps    0          +9.3 ps    n/a       0      2,971       010
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -137,7 +143,11 @@ partition clock pin one tree stage earlier with its leaf buffer taken out
 (F27) or moved one level up (F28); none was kept, and their overflow was not
 read. S19 to S22 are the partitions' whole runs with the release bars on the
 clean checkout of record 010, whose layouts equal those of S13 to S16, and
-which gave the same figures.
+which gave the same figures. R15 and R16 wrote the tops' figures on the
+layouts of F24 and F25, built again on that checkout. S23 and S24 are the
+tops' first whole runs, which ended in errors when the disk filled during
+DRC and the mutants, so their DRC column is empty; S25 and S26 are the same
+runs again, each SIGNOFF PASS with the release bars.
 
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
