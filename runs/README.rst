@@ -172,6 +172,10 @@ CI of commit c7b9501           1,290 s     the steps side by side in four slots
                                            (``ci.mk``), as reported by the CI service
 ``make ci`` of commit 71805c3  1,453 s     the same on a clean checkout on this
                                            machine, 29 of 29 steps passing
+CI of commit ca4bd4f           1,476 s     the same, as reported by the CI service
+``.ci/run`` of commit 3c2b2b3  1,501 s     the CI script with an empty HOME on a
+                                           clean checkout on this machine, 29 of 29
+                                           steps passing
 =============================  ==========  =============================================
 
 CI now runs its steps side by side (``ci.mk``): the four partition layouts
