@@ -242,7 +242,7 @@ shared between the levels as the table below gives, at 0.63 V. The chip's
 own drop up to the bumps is outside it.
 
 =========  =====  ========  ==========================================
-Level      Share  Drop      Estimate, first revision (runs S19, S20, S25)
+Level      Share  Drop      Estimate, first revision (runs S27, S28, S31)
 =========  =====  ========  ==========================================
 partition  0.5%   3.15 mV   cluster 0.24%, engine 0.18%
 top        1.5%   9.45 mV   1.28% (VSS; VDD 1.21%)
@@ -252,8 +252,8 @@ total      2.0%   12.6 mV
 The whole block drew an estimated 352 mW in the workload run of the tops'
 record (run R15), each partition counted with its own run's power. The
 drop analysis takes each SRAM at 1.0 mW, 43 mW in all. In the second
-revision the cluster dropped 0.20% and the engine 0.17% (S21, S22), and
-the top 1.34% on VSS and 1.09% on VDD (S26).
+revision the cluster dropped 0.20% and the engine 0.17% (S29, S30), and
+the top 1.34% on VSS and 1.09% on VDD (S32).
 
 8. Second revision
 ==================

@@ -1220,12 +1220,12 @@ Check                       Result
 ==========================  ===================================================
 testbench, Verilator        passes at every level in the sign-off tool's
                             build, with the late-fill run ``t5``; workload
-                            figures 21,333 and 5 (run record 010)
+                            figures 21,333 and 5 (run record 011)
 coverage                    100% of lines at every level
 mutants                     at or above the limit at every level (run
-                            record 010 and section 11.1)
+                            record 011 and section 11.1)
 equivalence                 sign-off's check passes on the routed netlist of
-                            every level of both revisions (run record 010)
+                            every level of both revisions (run record 011)
 four-state reset            passes
 scan shift                  passes on every chain of every level and
                             revision, on the routed netlists
@@ -1235,10 +1235,11 @@ estimator loop              passes
 flat timing                 passes in the first revision (+2.5 ps); fails
                             func setup at the top's command inputs in the
                             second (-1.7 ps); hold and shift pass (run
-                            record 010)
+                            records 010 and 011)
 clock trees                 miss the targets of section 8 in both revisions;
                             partition skew and SRAM pin slew meet them
-                            (run record 010)
+                            (run records 010 and 011)
 whole sign-off runs         SIGNOFF PASS with the release bars at every
-                            level of both revisions (run record 010)
+                            level of both revisions, from one ``make
+                            signoff`` (run record 011)
 ==========================  ===================================================

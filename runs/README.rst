@@ -100,6 +100,12 @@ S23   rhone_corr   1     sign-off     +19.0 ps   0          +10.1 ps   n/a      
 S24   rhone_corr   2     sign-off     +9.0 ps    0          +9.3 ps    n/a       n/a    2,971       010
 S25   rhone_corr   1     sign-off     +19.0 ps   0          +10.1 ps   n/a       0      2,968       010
 S26   rhone_corr   2     sign-off     +9.0 ps    0          +9.3 ps    n/a       0      2,971       010
+S27   rc_cluster   1     sign-off     +0.5 ps    0          +5.0 ps    n/a       0      9,215       011
+S28   rc_engine    1     sign-off     +7.0 ps    0          +6.8 ps    n/a       0      5,335       011
+S29   rc_cluster   2     sign-off     +3.0 ps    0          +8.2 ps    n/a       0      9,246       011
+S30   rc_engine    2     sign-off     +15.2 ps   0          +7.4 ps    n/a       0      5,300       011
+S31   rhone_corr   1     sign-off     +19.0 ps   0          +10.1 ps   n/a       0      2,968       011
+S32   rhone_corr   2     sign-off     +9.0 ps    0          +9.3 ps    n/a       0      2,971       011
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -149,6 +155,11 @@ tops' first whole runs, which ended in errors when the disk filled during
 DRC and the mutants, so their DRC column is empty; S25 and S26 are the same
 runs again, each SIGNOFF PASS with the release bars.
 
+S27 to S32 are the whole runs of ``make signoff RELEASE=1`` run in one
+piece on a clean checkout of ``2d79fde`` (record 011), each SIGNOFF PASS
+with the release bars and the ``lock`` check; the layouts and figures equal
+those of record 010.
+
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
 in runs of the checks that give them (record 008), and the whole runs are
@@ -176,6 +187,8 @@ CI of commit ca4bd4f           1,476 s     the same, as reported by the CI servi
 ``.ci/run`` of commit 3c2b2b3  1,501 s     the CI script with an empty HOME on a
                                            clean checkout on this machine, 29 of 29
                                            steps passing
+CI of commit 2d79fde           1,419 s     the same steps, as reported by the CI
+                                           service
 =============================  ==========  =============================================
 
 CI now runs its steps side by side (``ci.mk``): the four partition layouts
