@@ -115,7 +115,7 @@ verdicts                         SIGNOFF PASS, six       SIGNOFF PASS, six
                                  (S19 to S22, S25, S26)  (S27 to S32)
 wall time of the six runs        partitions 111 min,     185 min, two at a time
                                  three at a time on 4    on 7 cores
-                                 cores; tops 83 min, two
-                                 on 7 cores; apart
+                                 cores; tops 83 min,
+                                 two on 7 cores
 project checks                   6 pass, 2 pending       6 pass, 2 pending
 ===============================  ======================  ======================
