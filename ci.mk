@@ -13,17 +13,22 @@ CI_REVS   := 1 2
 # ci_step: $(call ci_step,KEY,COMMAND)
 # A step that fails counts as pending when signoff/pending has a row for its
 # key, so that a known miss can land. A listed step that passes fails until
-# its row is removed. Its log is build/ci/KEY.log.
-ci_step = mkdir -p $(CI_OUT); if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then \
+# its row is removed. Its log is build/ci/KEY.log. Each result line ends with
+# the step's start, counted from CI's start, and its duration in seconds, so
+# that the schedule's longest chain can be read from build/ci/results.
+ci_step = mkdir -p $(CI_OUT); t0=$$(date +%s); \
+	if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then ok=1; else ok=0; fi; \
+	at="start +$$(( t0 - $$(cat $(CI_OUT)/start 2>/dev/null || echo $$t0) )) s, took $$(( $$(date +%s) - t0 )) s"; \
+	if [ $$ok = 1 ]; then \
 		if grep -q '^$(1)[[:space:]]' signoff/pending; then \
-			echo "FAIL     $(1) passed, so its row in signoff/pending must go"; \
+			echo "FAIL     $(1) passed, so its row in signoff/pending must go ($$at)"; \
 		else \
-			echo "PASS     $(1)"; \
+			echo "PASS     $(1) ($$at)"; \
 		fi; \
 	elif grep -q '^$(1)[[:space:]]' signoff/pending; then \
-		echo "PENDING  $(1)"; \
+		echo "PENDING  $(1) ($$at)"; \
 	else \
-		echo "FAIL     $(1)"; tail -n 15 $(CI_OUT)/$(1).log | sed 's/^/    /'; \
+		echo "FAIL     $(1) ($$at)"; tail -n 15 $(CI_OUT)/$(1).log | sed 's/^/    /'; \
 	fi | tee -a $(CI_OUT)/results
 
 # -----------------------------------------------------------------------------
@@ -55,7 +60,7 @@ CI_STEPS := $(filter ci-flow-rc_cluster-%,$(CI_FLOW_PARTS)) $(firstword $(CI_SIG
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	@start=$$(date +%s); \
+	@start=$$(date +%s); echo $$start > $(CI_OUT)/start; \
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps; \
 	echo "----------------------------------------------------------------"; \
 	echo "wall time: $$(( $$(date +%s) - start )) s with $(CI_JOBS) jobs of $(THREADS) threads" \
