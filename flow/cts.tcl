@@ -91,11 +91,17 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # LVT buffers throughout, BUFx12 at the root and on the trunk. The estimate
 # takes M5 for clock wires, where the trunk runs.
+# A level may bound the wire between two cells of the tree
+# (clock_buffer_distance, in um), where long trunk wires set its skew.
 set_wire_rc -clock -layer M5
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+    lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew $clock_skew
+    -max_skew $clock_skew {*}$tree_options
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins on the register tree

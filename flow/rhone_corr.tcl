@@ -50,6 +50,13 @@ set mesh_pitch      10.0
 # -----------------------------------------------------------------------------
 # Skew bound of the clock-tree specification, and the repair margins in ps
 set clock_skew      30
+
+# The trunk wires ran up to 135 um between two tree cells. Such a wire is as
+# slow as its buffer at the slow corner, and gains less than the buffers at
+# the fast one, so a register behind it came 69 ps after the ports' reference
+# register at the fast corner and its inputs needed six hold buffers. The
+# tree puts a cell at least every 60 um.
+set clock_buffer_distance 60
 set setup_margin    10
 set hold_margin     10
 
