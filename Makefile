@@ -67,7 +67,7 @@ stamp = mkdir -p $(@D)/reports; \
 # every stage's sum: a top placed against older views was not placed again.
 FLOW_COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(LAYOUT_HOOKS) $(PARTITION_VIEWS)
 
-.PHONY: all synth floorplan pdn scan global stitch place picture partitions clean FORCE
+.PHONY: all synth floorplan pdn scan global stitch place picture partitions partition-views clean FORCE
 .PHONY: cts groute route final views layout gds signoff
 .PHONY: equiv test-equiv
 .DELETE_ON_ERROR:
@@ -102,14 +102,22 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.stamp
 # 2 to 7 Layout through detailed placement
 # -----------------------------------------------------------------------------
 # The top is laid out against the routed partitions' views and streamed with
-# their GDS, so each partition is built to its GDS first. A partition that
-# fails its own checks still hands its views on, and fails in its own build.
+# their GDS. Its stages wait for the views alone, and only its GDS for the
+# partitions' GDS, so that a top's layout does not wait for two streams. A
+# partition that fails its own checks still hands its views on, and fails in
+# its own build.
 ifneq ($(PARTITIONS),)
-partitions:
-	$(foreach p,$(PARTITIONS),$(MAKE) layout LEVEL=$(p) REV=$(REV) \
+partition_make = $(foreach p,$(PARTITIONS),$(MAKE) $(1) LEVEL=$(p) REV=$(REV) \
 	    SDC=$(subst $(LEVEL),$(p),$(SDC)) VIEWS_SDC=$(subst $(LEVEL),$(p),$(VIEWS_SDC)) &&) true
 
-$(PARTITION_VIEWS) $(PARTITION_GDS): partitions ;
+partition-views:
+	$(call partition_make,views)
+
+partitions:
+	$(call partition_make,layout)
+
+$(PARTITION_VIEWS): partition-views ;
+$(PARTITION_GDS): partitions ;
 endif
 
 $(OUT)/2_floorplan.stamp: $(OUT)/1_synth.v $(PARTITION_VIEWS) FORCE
