@@ -35,12 +35,11 @@ ci_step = mkdir -p $(CI_OUT); t0=$$(date +%s); \
 # Schedule
 # -----------------------------------------------------------------------------
 # Every step is a target of its own, and one make with CI_JOBS slots runs
-# them side by side: the four partition layouts and the bench steps first,
-# each top once its partitions are routed, and the checks of a revision once
-# its top is routed. A layout runs at THREADS (4), as every recorded layout
-# did, so that it repeats exactly. Three layouts at 4 threads and a bench
-# step fit the machine's 15 cores; four layouts would oversubscribe them.
-CI_JOBS := 4
+# them side by side. A layout runs at THREADS (4), as every recorded layout
+# did, so that it repeats exactly, and each sign-off step at CI_CORES (4), so
+# that four slots fill the machine's 15 cores without oversubscribing them.
+CI_JOBS  := 4
+CI_CORES := 4
 
 CI_PARTITIONS := rc_cluster rc_engine
 CI_SIGNOFF    := $(addprefix ci-signoff-,$(CI_LEVELS))
@@ -50,10 +49,15 @@ CI_EQUIV      := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-equiv-
 CI_EARLY      := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-early-$(level)-r$(rev)))
 CI_FLOORPLAN  := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-floorplan-$(level)-r$(rev)))
 
-# Longest first: make starts prerequisites in the order given.
-CI_STEPS := $(filter ci-flow-rc_cluster-%,$(CI_FLOW_PARTS)) $(firstword $(CI_SIGNOFF)) \
-	$(filter ci-flow-rc_engine-%,$(CI_FLOW_PARTS)) $(wordlist 2,3,$(CI_SIGNOFF)) \
-	$(CI_FLOW_TOPS) ci-floorplan-test $(CI_EQUIV) ci-equiv-test $(CI_EARLY) $(CI_FLOORPLAN)
+# Make starts prerequisites in the order given, and a freed slot goes to the
+# first step that is ready. The top's bench step, whose mutants take about
+# 18 minutes alone, goes first; then the partition layouts, longest first,
+# and each top as soon as its partitions are routed, ahead of the other
+# bench steps; the checks last, longest first.
+CI_STEPS := ci-signoff-rhone_corr \
+	$(filter ci-flow-rc_cluster-%,$(CI_FLOW_PARTS)) $(filter ci-flow-rc_engine-%,$(CI_FLOW_PARTS)) \
+	$(CI_FLOW_TOPS) ci-signoff-rc_cluster ci-signoff-rc_engine \
+	$(CI_EARLY) $(CI_EQUIV) ci-equiv-test $(CI_FLOORPLAN) ci-floorplan-test
 
 .PHONY: ci ci-steps $(CI_STEPS) test-floorplan-check
 
@@ -79,10 +83,11 @@ ci-steps: $(CI_STEPS)
 # Lock, design, bench, coverage and mutants at every level
 $(CI_SIGNOFF): ci-signoff-%:
 	@$(call ci_step,signoff-$*,\
-		signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff-ci-$*)
+		signoff run signoff/$*.toml -j $(CI_CORES) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+			--out build/signoff-ci-$*)
 
 # Full-size layout through the final stage. The top is laid out against the
-# routed partitions, which are built to their GDS. Each step fails on a
+# routed partitions' views. Each step fails on a
 # router rule, an unrouted net, an illegal macro, a loose supply or negative
 # slack in either mode at either corner.
 ci-level = $(firstword $(subst -r, ,$(1)))
@@ -95,11 +100,10 @@ $(CI_FLOW_PARTS) $(CI_FLOW_TOPS): ci-flow-%:
 $(foreach rev,$(CI_REVS),$(eval ci-flow-rhone_corr-r$(rev): \
 	$(foreach level,$(CI_PARTITIONS),ci-flow-$(level)-r$(rev))))
 
-# The checks of a revision wait for its top, whose build also streams the
-# partitions' GDS.
+# The checks of each level and revision wait for its own layout alone.
 $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),$(eval \
 	ci-equiv-$(level)-r$(rev) ci-early-$(level)-r$(rev) ci-floorplan-$(level)-r$(rev): \
-	ci-flow-rhone_corr-r$(rev))))
+	ci-flow-$(level)-r$(rev))))
 
 # Last netlist of each level against the RTL, and the check on its bad case
 $(CI_EQUIV): ci-equiv-%:
@@ -113,7 +117,8 @@ ci-equiv-test: ci-equiv-rhone_corr-r1
 # Constraints and taps on each placed layout
 $(CI_EARLY): ci-early-%:
 	@$(call ci_step,early-$*,\
-		signoff run signoff/$(call ci-level,$*).toml --early build/$(call ci-level,$*)_r$(call ci-rev,$*)/7_placed.def \
+		signoff run signoff/$(call ci-level,$*).toml -j $(CI_CORES) \
+			--early build/$(call ci-level,$*)_r$(call ci-rev,$*)/7_placed.def \
 			-D rev=$(call ci-rev,$*) --out build/signoff-ci-early-$*)
 
 # Floorplan and scan targets on each placed layout, and the check's own case
