@@ -57,31 +57,31 @@ rc_engine-r2,timed_endpoints,31096
 rc_engine-r2,wire_length_um,271302
 rhone_corr-r1,bench_channel_samples_per_kcycle,21333
 rhone_corr-r1,bench_forward_latency_cycles,5
-rhone_corr-r1,cell_area_um2,2967.95
+rhone_corr-r1,cell_area_um2,2864.1
 rhone_corr-r1,core_area_um2,173551
 rhone_corr-r1,die_area_um2,173953
 rhone_corr-r1,excepted_endpoints,328
 rhone_corr-r1,exceptions,12
-rhone_corr-r1,hold_slack_ns,0.010125
+rhone_corr-r1,hold_slack_ns,0.006107
 rhone_corr-r1,max_delays_ns,0.6788
 rhone_corr-r1,period_ns,0.6788
-rhone_corr-r1,power_mw,352.332
-rhone_corr-r1,setup_slack_ns,0.01899
+rhone_corr-r1,power_mw,352.427
+rhone_corr-r1,setup_slack_ns,0.025956
 rhone_corr-r1,synth_cells,11310
 rhone_corr-r1,timed_endpoints,17196
-rhone_corr-r1,wire_length_um,404554
+rhone_corr-r1,wire_length_um,401607
 rhone_corr-r2,bench_channel_samples_per_kcycle,21333
 rhone_corr-r2,bench_forward_latency_cycles,5
-rhone_corr-r2,cell_area_um2,2971.04
+rhone_corr-r2,cell_area_um2,2872.49
 rhone_corr-r2,core_area_um2,163094
 rhone_corr-r2,die_area_um2,163496
 rhone_corr-r2,excepted_endpoints,328
 rhone_corr-r2,exceptions,12
-rhone_corr-r2,hold_slack_ns,0.009321
+rhone_corr-r2,hold_slack_ns,0.00959
 rhone_corr-r2,max_delays_ns,0.6788
 rhone_corr-r2,period_ns,0.6788
-rhone_corr-r2,power_mw,351.326
-rhone_corr-r2,setup_slack_ns,0.009017
+rhone_corr-r2,power_mw,351.534
+rhone_corr-r2,setup_slack_ns,0.017054
 rhone_corr-r2,synth_cells,11310
 rhone_corr-r2,timed_endpoints,17196
-rhone_corr-r2,wire_length_um,399054
+rhone_corr-r2,wire_length_um,396932
