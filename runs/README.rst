@@ -106,6 +106,10 @@ S29   rc_cluster   2     sign-off     +3.0 ps    0          +8.2 ps    n/a      
 S30   rc_engine    2     sign-off     +15.2 ps   0          +7.4 ps    n/a       0      5,300       011
 S31   rhone_corr   1     sign-off     +19.0 ps   0          +10.1 ps   n/a       0      2,968       011
 S32   rhone_corr   2     sign-off     +9.0 ps    0          +9.3 ps    n/a       0      2,971       011
+F29   rhone_corr   1     final        +22.5 ps   0          +6.2 ps    1         0      3,179       012
+F30   rhone_corr   2     final        +21.5 ps   0          +10.0 ps   1         0      3,169       012
+R17   rhone_corr   1     record       +26.0 ps   0          +6.1 ps    n/a       n/a    2,864       012
+R18   rhone_corr   2     record       +17.1 ps   0          +9.6 ps    n/a       n/a    2,872       012
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -159,6 +163,11 @@ S27 to S32 are the whole runs of ``make signoff RELEASE=1`` run in one
 piece on a clean checkout of ``2d79fde`` (record 011), each SIGNOFF PASS
 with the release bars and the ``lock`` check; the layouts and figures equal
 those of record 010.
+
+F29 and F30 are the tops with a clock tree cell at least every 60 um
+(record 012), built in the work tree against record 011's partitions, which
+the same flow built again byte for byte. R17 and R18 wrote the tops'
+figures on them.
 
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option

@@ -1,0 +1,133 @@
+==========================================================
+Run 012: a top tree cell every 60 um closes flat timing
+==========================================================
+
+Record 011 signed off every level of both revisions in one ``make signoff``,
+with two of the project's checks listed in ``signoff/pending``: flat timing
+of the whole hierarchy, which failed func setup in the second revision by
+1.7 ps at ``cmd_data[52]``, and the clock-tree specification. Three changes
+tried in record 010 had not closed flat timing. This record finds the cause
+in the top's clock tree, fixes it in the flow (``d308472``), writes the
+tops' figures again, and runs ``make signoff RELEASE=1`` in one piece on a
+clean checkout of the result. It also covers CI's schedule, after the CI
+service reported 1,847 s for the last run against the aim of 30 minutes.
+
+1. The failing path
+===================
+
+Flat timing (``make check-flat``, record 011's layouts):
+
+.. code-block:: text
+
+   FAIL  func slow setup   -1.7 ps  cmd_data[52] -> u_command_split.port_data[52]$_DFF_P_/D
+
+The path is the command input's port buffer and six hold buffers (198 ps
+at the slow corner) into its capture register at the north edge. The hold
+buffers serve the zero minimum input delay at the fast corner, where the
+budget's reference register took its clock at 261.6 ps (early) and the
+capture register at 330.6 ps (late): 69 ps apart, plus 8 ps of uncertainty
+and 7.6 ps of hold time.
+
+The top's timer with one corner loaded at a time (a scratch session on the
+routed top of the second revision) traced the capture clock through 13
+tree cells. One stage took 87.0 ps at the slow corner and 62.4 to 69.9 ps
+at the fast one: ``clkbuf_8_4_0_clk_core`` at (303.0, 110.7) um drives
+``clkbuf_9_6_0_clk_core`` at (296.6, 211.7) um over 101 um of wire, 37 fF.
+Its fast delay is 0.72 of its slow one, where the tree's other stages keep
+0.55 to 0.6: the wire gains less than the buffers at the fast corner, so
+the registers behind it come late there. The trees of both tops held 21
+and 30 such wires longer than 50 um between two tree cells, up to 124 um in
+the first revision and 135 um in the second.
+
+2. The fix
+==========
+
+``flow/cts.tcl`` passes a level's ``clock_buffer_distance`` to the tree
+builder as ``-distance_between_buffers``, and ``flow/rhone_corr.tcl`` sets
+60 um for the top alone. The partitions' settings don't set it, and their
+layouts came out byte for byte the same (database, DEF, netlist, SPEF,
+views and GDS of all four compared by checksum).
+
+The new trees have 15 to 16 levels with no stage over about 40 ps at the
+slow corner. At the fast corner the command capture register now takes its
+clock 32.5 ps after the reference register (was 69.0 ps), its input
+carries three hold buffers (was six), and its setup slack in the top's own
+timing rose from +21.2 to +79.4 ps at the slow corner.
+
+3. Before and after
+===================
+
+Before: record 011's layouts (F24, F25 and the release runs S31, S32).
+After: the layouts of ``d308472`` (F29, F30) and the sign-off command's
+record runs on them (R17, R18). Flat timing and the clock-tree check are
+``make check-flat`` and ``make check-clock-tree`` on the same layouts.
+
+=====================================  ====================  ====================
+Figure                                 REV 1 before / after  REV 2 before / after
+=====================================  ====================  ====================
+flat func setup, slow                  +2.5 / +9.4 ps        -1.7 / +1.8 ps
+flat func hold, fast                   +6.3 / +6.2 ps        +3.5 / +2.7 ps
+flat shift setup, slow                 +258.1 / +258.2 ps    +273.1 / +269.7 ps
+flat shift hold, fast                  +6.3 / +6.2 ps        +3.5 / +2.7 ps
+flow final setup / hold (F rows)       +20.1 / +10.1 ps,     +21.2 / +7.6 ps,
+                                       +22.5 / +6.2 ps       +21.5 / +10.0 ps
+top cells placed                       22,845 / 21,757       22,890 / 21,520
+sign-off setup (S31, S32 / R17, R18)   +19.0 / +26.0 ps      +9.0 / +17.1 ps
+sign-off hold (S31, S32 / R17, R18)    +10.1 / +6.1 ps       +9.3 / +9.6 ps
+top cell area, sign-off                2,968 / 2,864 um2     2,971 / 2,872 um2
+top power, sign-off                    352.3 / 352.4 mW      351.3 / 351.5 mW
+partition pin spread (limit 10 ps)     34.1 / 36.4 ps        30.8 / 34.6 ps
+registers at partitions (limit 30)     -36.1 / -46.4 ps      +50.2 / -39.7 ps
+other top registers (limit 30)         -38.0 / -43.3 ps      +39.9 / -42.5 ps
+=====================================  ====================  ====================
+
+The flat func setup of the second revision now ends at a sample input
+(``smp_in_data[56]``, +1.8 ps); the command inputs have more to spare. The
+first revision's hold at the top fell from +10.1 to +6.1 ps at sign-off,
+since the repair now stops nearer its margin; it stays positive. The
+clock-tree check still fails as before on the partitions' insertion delay,
+the partition pin spread and the top registers' spread, and its top figures
+moved by 2 to 10 ps; ``signoff/pending`` carries the new figures. The
+global route of each top ended with one track of overflow, as before, and
+the detailed route with no violation.
+
+The flow's own check of the layouts (``make final``) passed at both
+revisions, and scan shift through every chain and the SLVT share (12.7%
+and 12.8% at the top) passed on the new tops.
+
+4. Records
+==========
+
+The top's cell area moved by 3.5%, past the ``record`` check's 2%, so the
+tops' figures were written again by ``--record`` runs of the checks that
+give them (``--only placement,routing,power,slack,constrained,
+exceptions``, R17 and R18, 13 minutes each side by side at 7 cores), with
+the partitions' passing runs of record 011 in place, since their layouts are
+unchanged. Committed as ``cee0977``, which also takes flat timing off the
+pending list.
+
+5. ``make signoff`` in one piece
+================================
+
+To be completed when the run ends.
+
+6. CI's schedule
+================
+
+The CI service reported 1,847 s for commit ``dd5062e`` against 1,419 s for
+``2d79fde``, on the same steps. CI's result lines now give each step's
+start and duration (``1ac1b8e``). A ``.ci/run`` of ``1ac1b8e`` on a clean
+checkout on this machine took 1,728 s, while the first layouts of this
+record ran beside it for about 15 minutes, so its durations are high. Its
+longest chain was the top's bench step (lock, design, bench, coverage and
+mutants; 1,098 s, of which the mutants 1,095 s), which only started at
+592 s, once a slot was free; the partitions' checks waited for the tops;
+and each top's layout streamed both partitions' GDS (about 170 s) before
+its floorplan.
+
+The schedule now starts the top's bench step first, lets each top start as
+soon as its partitions are routed, ahead of the partitions' bench steps,
+and starts each level's equivalence, early sign-off and floorplan checks
+after its own layout (``37529d7``). The top's stages wait for the
+partitions' views, not their GDS (``173f6dd``). Sign-off steps run at 4
+cores each.
