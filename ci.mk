@@ -49,11 +49,13 @@ CI_EQUIV      := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-equiv-
 CI_EARLY      := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-early-$(level)-r$(rev)))
 CI_FLOORPLAN  := $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),ci-floorplan-$(level)-r$(rev)))
 
-# Make starts prerequisites in the order given, and a freed slot goes to the
-# first step that is ready. The top's bench step, whose mutants take about
-# 18 minutes alone, goes first; then the partition layouts, longest first,
-# and each top as soon as its partitions are routed, ahead of the other
-# bench steps; the checks last, longest first.
+# Make visits the steps in the order given, starts each that is ready when
+# a slot is free, and comes back to one whose prerequisites still run only
+# after the end of the list. The top's bench step, whose mutants took 18
+# minutes, goes first, then the four partition layouts. Each top follows as
+# soon as its partitions are routed: the partitions' bench steps wait for
+# their second layout, and every check of a revision waits for its top, so
+# that no step is ready ahead of a top that could start.
 CI_STEPS := ci-signoff-rhone_corr \
 	$(filter ci-flow-rc_cluster-%,$(CI_FLOW_PARTS)) $(filter ci-flow-rc_engine-%,$(CI_FLOW_PARTS)) \
 	$(CI_FLOW_TOPS) ci-signoff-rc_cluster ci-signoff-rc_engine \
@@ -100,10 +102,11 @@ $(CI_FLOW_PARTS) $(CI_FLOW_TOPS): ci-flow-%:
 $(foreach rev,$(CI_REVS),$(eval ci-flow-rhone_corr-r$(rev): \
 	$(foreach level,$(CI_PARTITIONS),ci-flow-$(level)-r$(rev))))
 
-# The checks of each level and revision wait for its own layout alone.
+# The checks of a revision wait for its top (see the schedule above).
 $(foreach rev,$(CI_REVS),$(foreach level,$(CI_LEVELS),$(eval \
 	ci-equiv-$(level)-r$(rev) ci-early-$(level)-r$(rev) ci-floorplan-$(level)-r$(rev): \
-	ci-flow-$(level)-r$(rev))))
+	ci-flow-rhone_corr-r$(rev))))
+$(foreach level,$(CI_PARTITIONS),$(eval ci-signoff-$(level): ci-flow-$(level)-r2))
 
 # Last netlist of each level against the RTL, and the check on its bad case
 $(CI_EQUIV): ci-equiv-%:
