@@ -121,13 +121,16 @@ checkout on this machine took 1,728 s, while the first layouts of this
 record ran beside it for about 15 minutes, so its durations are high. Its
 longest chain was the top's bench step (lock, design, bench, coverage and
 mutants; 1,098 s, of which the mutants 1,095 s), which only started at
-592 s, once a slot was free; the partitions' checks waited for the tops;
-and each top's layout streamed both partitions' GDS (about 170 s) before
-its floorplan.
+592 s, once a slot was free, and each top's layout streamed both
+partitions' GDS (about 170 s) before its floorplan.
 
-The schedule now starts the top's bench step first, lets each top start as
-soon as its partitions are routed, ahead of the partitions' bench steps,
-and starts each level's equivalence, early sign-off and floorplan checks
-after its own layout (``37529d7``). The top's stages wait for the
-partitions' views, not their GDS (``173f6dd``). Sign-off steps run at 4
-cores each.
+The schedule now starts the top's bench step first, with the four
+partition layouts, and each top as soon as its partitions are routed: the
+partitions' bench steps wait for their second layout, and each revision's
+checks for its top, since make comes back to a step whose prerequisites
+were still running only after the end of its list (``37529d7``,
+``4aca27a``). The top's stages wait for the partitions' views, not their
+GDS (``173f6dd``). Sign-off steps run at 4 cores each. A model of the
+schedule, each step a pause of its duration in the last CI and the recipes
+run by a stand-in shell, ended at 1,590 s against 1,790 s for the schedule
+before; the model counts no contention between the steps.
