@@ -198,11 +198,23 @@ CI of commit ca4bd4f           1,476 s     the same, as reported by the CI servi
                                            steps passing
 CI of commit 2d79fde           1,419 s     the same steps, as reported by the CI
                                            service
+CI of commit dd5062e           1,847 s     the same steps, as reported by the CI
+                                           service
+``.ci/run`` of commit 1ac1b8e  1,728 s     the same steps on a clean checkout on
+                                           this machine, with two top layouts and
+                                           flat timing beside it for 15 minutes
+                                           (record 012, section 6)
 =============================  ==========  =============================================
 
-CI now runs its steps side by side (``ci.mk``): the four partition layouts
-and the three bench steps first, each top once its partitions are routed,
-and each revision's equivalence, early sign-off and floorplan checks once
-its top is routed, in four slots. Its own wall time is printed at its end.
-The first CI of this schedule took 1,290 s (21.5 minutes), within the aim
-of 30 minutes; its 90 minute time-out stays as a bound on a stalled step.
+CI runs its steps side by side in four slots (``ci.mk``): since
+``4aca27a`` the top's bench step and the four partition layouts first, each
+top as soon as its partitions are routed, the partitions' bench steps after
+their second layout, and each revision's equivalence, early sign-off and
+floorplan checks once its top is routed. Layouts run at 4 threads and
+sign-off steps at 4 cores. Its own wall time is printed at its end, and
+each result line gives the step's start and duration (since ``1ac1b8e``).
+The first CI of the side-by-side schedule took 1,290 s (21.5 minutes),
+within the aim of 30 minutes; its 90 minute time-out stays as a bound on a
+stalled step. The CI service's run of ``dd5062e`` took 1,847 s on the same
+steps as the 1,419 s before it, past the aim, which the new order is to
+bring back under (record 012, section 6).
