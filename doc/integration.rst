@@ -242,18 +242,18 @@ shared between the levels as the table below gives, at 0.63 V. The chip's
 own drop up to the bumps is outside it.
 
 =========  =====  ========  ==========================================
-Level      Share  Drop      Estimate, first revision (runs S27, S28, S31)
+Level      Share  Drop      Estimate, first revision (runs S33, S34, S37)
 =========  =====  ========  ==========================================
 partition  0.5%   3.15 mV   cluster 0.24%, engine 0.18%
-top        1.5%   9.45 mV   1.28% (VSS; VDD 1.21%)
+top        1.5%   9.45 mV   1.27% (VSS; VDD 1.21%)
 total      2.0%   12.6 mV
 =========  =====  ========  ==========================================
 
 The whole block drew an estimated 352 mW in the workload run of the tops'
-record (run R15), each partition counted with its own run's power. The
+record (run R17), each partition counted with its own run's power. The
 drop analysis takes each SRAM at 1.0 mW, 43 mW in all. In the second
-revision the cluster dropped 0.20% and the engine 0.17% (S29, S30), and
-the top 1.34% on VSS and 1.09% on VDD (S32).
+revision the cluster dropped 0.20% and the engine 0.17% (S35, S36), and
+the top 1.34% on VSS and 1.04% on VDD (S38).
 
 8. Second revision
 ==================

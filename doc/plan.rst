@@ -1220,26 +1220,26 @@ Check                       Result
 ==========================  ===================================================
 testbench, Verilator        passes at every level in the sign-off tool's
                             build, with the late-fill run ``t5``; workload
-                            figures 21,333 and 5 (run record 011)
+                            figures 21,333 and 5 (run record 012)
 coverage                    100% of lines at every level
 mutants                     at or above the limit at every level (run
-                            record 011 and section 11.1)
+                            record 012 and section 11.1)
 equivalence                 sign-off's check passes on the routed netlist of
-                            every level of both revisions (run record 011)
+                            every level of both revisions (run record 012)
 four-state reset            passes
 scan shift                  passes on every chain of every level and
                             revision, on the routed netlists
 SLVT share                  within 35% at every level
 channel widths, kept pins   pass in both revisions
 estimator loop              passes
-flat timing                 passes in the first revision (+2.5 ps); fails
-                            func setup at the top's command inputs in the
-                            second (-1.7 ps); hold and shift pass (run
-                            records 010 and 011)
+flat timing                 passes in both revisions and modes (func
+                            setup +9.4 and +1.8 ps, hold +6.2 and +2.7
+                            ps), with a top tree cell at least every 60 um
+                            (run record 012)
 clock trees                 miss the targets of section 8 in both revisions;
                             partition skew and SRAM pin slew meet them
-                            (run records 010 and 011)
+                            (run records 010 to 012)
 whole sign-off runs         SIGNOFF PASS with the release bars at every
                             level of both revisions, from one ``make
-                            signoff`` (run record 011)
+                            signoff`` (run record 012)
 ==========================  ===================================================

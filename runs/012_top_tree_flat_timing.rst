@@ -109,7 +109,54 @@ pending list.
 5. ``make signoff`` in one piece
 ================================
 
-To be completed when the run ends.
+``make signoff RELEASE=1`` ran on a clean checkout of ``cee0977`` beside
+the work tree, with ``build/`` a link to an empty folder, as in record 011.
+It built the six layouts three at a time at 4 threads (18 minutes);
+every layout equals the work tree's, F18 to F21 for the partitions and F29,
+F30 for the tops (their DEF files compared by checksum). The six whole runs
+went two at a time on 7 cores each, and the project's checks last.
+
+==============  ===  ====  =====  ===============================================
+Level           REV  Run   Wall   Verdict
+==============  ===  ====  =====  ===============================================
+``rc_cluster``  1    S33   66 m   SIGNOFF PASS with ``--release``, 29 checks
+``rc_engine``   1    S34   35 m   SIGNOFF PASS with ``--release``, 29 checks
+``rc_cluster``  2    S35   64 m   SIGNOFF PASS with ``--release``, 29 checks
+``rc_engine``   2    S36   31 m   SIGNOFF PASS with ``--release``, 29 checks
+``rhone_corr``  1    S37   89 m   SIGNOFF PASS with ``--release``, 30 checks
+``rhone_corr``  2    S38   85 m   SIGNOFF PASS with ``--release``, 30 checks
+==============  ===  ====  =====  ===============================================
+
+The whole command took 211 minutes, from 15:24 to 18:56: 18 for the
+layouts, 185 for the six runs and 9 for the project's checks, and ended
+with status 0. The partitions' runs gave record 011's figures exactly
+(setup +0.5, +7.0, +3.0 and +15.2 ps, hold +5.0, +6.8, +8.2 and +7.4 ps,
+mutants 28 and 29 of 30), and the tops' runs those of R17 and R18: setup
++26.0 and +17.1 ps, hold +6.1 and +9.6 ps, power 352.4 and 351.5 mW,
+static drop 1.27% on VSS and 1.21% on VDD, and 1.34% and 1.04%, register
+clock pin slew 25.6 and 27.2 ps at the typical corner, and 26 of 30
+mutants. Each ``record`` check found every figure within 2% of
+``signoff.csv``. Each top's DRC judged the fifth of the die's windows that
+the command draws (360 of 1,800 and 330 of 1,650); the other windows were
+not run.
+
+The first top's run started at 17:18, after the second revision's engine
+run, although its partitions had passed at 16:47, since make takes up a
+waiting step only after the end of its list (section 6). Both slots stayed
+busy, and the two tops ended two minutes apart.
+
+The project's checks:
+
+.. code-block:: text
+
+   PASS  check-reset-x
+   PASS  check-scan
+   PASS  check-slvt
+   PASS  check-channels
+   PASS  check-pins
+   PASS  check-estimator-loop
+   PASS  check-flat
+   PENDING  check-clock-tree, listed in signoff/pending
 
 6. CI's schedule
 ================

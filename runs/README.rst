@@ -110,6 +110,12 @@ F29   rhone_corr   1     final        +22.5 ps   0          +6.2 ps    1        
 F30   rhone_corr   2     final        +21.5 ps   0          +10.0 ps   1         0      3,169       012
 R17   rhone_corr   1     record       +26.0 ps   0          +6.1 ps    n/a       n/a    2,864       012
 R18   rhone_corr   2     record       +17.1 ps   0          +9.6 ps    n/a       n/a    2,872       012
+S33   rc_cluster   1     sign-off     +0.5 ps    0          +5.0 ps    n/a       0      9,215       012
+S34   rc_engine    1     sign-off     +7.0 ps    0          +6.8 ps    n/a       0      5,335       012
+S35   rc_cluster   2     sign-off     +3.0 ps    0          +8.2 ps    n/a       0      9,246       012
+S36   rc_engine    2     sign-off     +15.2 ps   0          +7.4 ps    n/a       0      5,300       012
+S37   rhone_corr   1     sign-off     +26.0 ps   0          +6.1 ps    n/a       0      2,864       012
+S38   rhone_corr   2     sign-off     +17.1 ps   0          +9.6 ps    n/a       0      2,872       012
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -168,6 +174,10 @@ F29 and F30 are the tops with a clock tree cell at least every 60 um
 (record 012), built in the work tree against record 011's partitions, which
 the same flow built again byte for byte. R17 and R18 wrote the tops'
 figures on them.
+S33 to S38 are the whole runs of ``make signoff RELEASE=1`` in one piece
+on a clean checkout of ``cee0977`` (record 012), each SIGNOFF PASS with the
+release bars and the ``lock`` check; the partitions' figures equal record
+011's and the tops' those of R17 and R18.
 
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
