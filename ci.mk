@@ -36,10 +36,13 @@ ci_step = mkdir -p $(CI_OUT); t0=$$(date +%s); \
 # -----------------------------------------------------------------------------
 # Every step is a target of its own, and one make with CI_JOBS slots runs
 # them side by side. A layout runs at THREADS (4), as every recorded layout
-# did, so that it repeats exactly, and each sign-off step at CI_CORES (4), so
-# that four slots fill the machine's 15 cores without oversubscribing them.
-CI_JOBS  := 4
-CI_CORES := 4
+# did, so that it repeats exactly, and each sign-off step at CI_CORES (4).
+# The top's bench step runs at CI_TOP_CORES (6): at 4 cores its mutants took
+# 1,511 s and set CI's wall time (1,603 s), while the four layouts beside it
+# kept 10.7 of the machine's 15 cores busy on average over the whole run.
+CI_JOBS      := 4
+CI_CORES     := 4
+CI_TOP_CORES := 6
 
 CI_PARTITIONS := rc_cluster rc_engine
 CI_SIGNOFF    := $(addprefix ci-signoff-,$(CI_LEVELS))
@@ -85,7 +88,8 @@ ci-steps: $(CI_STEPS)
 # Lock, design, bench, coverage and mutants at every level
 $(CI_SIGNOFF): ci-signoff-%:
 	@$(call ci_step,signoff-$*,\
-		signoff run signoff/$*.toml -j $(CI_CORES) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+		signoff run signoff/$*.toml -j $(if $(filter rhone_corr,$*),$(CI_TOP_CORES),$(CI_CORES)) \
+			--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 			--out build/signoff-ci-$*)
 
 # Full-size layout through the final stage. The top is laid out against the
