@@ -181,3 +181,11 @@ GDS (``173f6dd``). Sign-off steps run at 4 cores each. A model of the
 schedule, each step a pause of its duration in the last CI and the recipes
 run by a stand-in shell, ended at 1,590 s against 1,790 s for the schedule
 before; the model counts no contention between the steps.
+
+A ``.ci/run`` of ``7d2637a`` on a clean checkout on this machine, with
+nothing beside it, took 1,611 s (``make ci`` 1,603 s), 29 of 29 steps
+passing. The layouts ended sooner (the tops at 724 and 783 s, against
+1,335 and 1,383 s), but the top's bench step at 4 cores took 1,516 s, its
+mutants 1,511 s against 1,095 s when the step could take every core, and
+set the wall time; the machine's cores were 10.7 busy on average. The top's
+bench step therefore runs at 6 cores (``5eff1cc``).

@@ -214,6 +214,10 @@ CI of commit dd5062e           1,847 s     the same steps, as reported by the CI
                                            this machine, with two top layouts and
                                            flat timing beside it for 15 minutes
                                            (record 012, section 6)
+``.ci/run`` of commit 7d2637a  1,611 s     the new order, sign-off steps at 4 cores,
+                                           on a clean checkout on this machine with
+                                           nothing beside it, 29 of 29 steps passing
+                                           (``make ci`` 1,603 s)
 =============================  ==========  =============================================
 
 CI runs its steps side by side in four slots (``ci.mk``): since
