@@ -189,3 +189,22 @@ passing. The layouts ended sooner (the tops at 724 and 783 s, against
 mutants 1,511 s against 1,095 s when the step could take every core, and
 set the wall time; the machine's cores were 10.7 busy on average. The top's
 bench step therefore runs at 6 cores (``5eff1cc``).
+
+A ``.ci/run`` on a clean checkout whose ``ci.mk`` equals ``5eff1cc``'s
+then took 1,436 s (``make ci`` 1,432 s), 29 of 29 steps passing: the top's
+bench step took 1,085 s and the last checks ended at 1,432 s, after the
+cluster's bench step (450 to 1,324 s) and the second revision's early
+sign-off of the cluster (1,181 to 1,432 s). The machine's cores were 11.4
+busy on average.
+
+=====================================  ==========  ==========  ==========
+CI on this machine                     1ac1b8e     7d2637a     5eff1cc
+=====================================  ==========  ==========  ==========
+wall time (``make ci``)                1,728 s     1,603 s     1,432 s
+tops routed                            1,383 s     783 s       755 s
+top's bench step                       1,098 s     1,516 s     1,085 s
+steps passing                          29 of 29    29 of 29    29 of 29
+=====================================  ==========  ==========  ==========
+
+The first column ran with two top layouts and flat timing beside it for
+15 minutes.

@@ -218,17 +218,22 @@ CI of commit dd5062e           1,847 s     the same steps, as reported by the CI
                                            on a clean checkout on this machine with
                                            nothing beside it, 29 of 29 steps passing
                                            (``make ci`` 1,603 s)
+``.ci/run`` of commit 5eff1cc  1,436 s     the same with the top's bench step at 6
+                                           cores, on a clean checkout on this
+                                           machine with nothing beside it, 29 of 29
+                                           steps passing (``make ci`` 1,432 s)
 =============================  ==========  =============================================
 
 CI runs its steps side by side in four slots (``ci.mk``): since
 ``4aca27a`` the top's bench step and the four partition layouts first, each
 top as soon as its partitions are routed, the partitions' bench steps after
 their second layout, and each revision's equivalence, early sign-off and
-floorplan checks once its top is routed. Layouts run at 4 threads and
-sign-off steps at 4 cores. Its own wall time is printed at its end, and
+floorplan checks once its top is routed. Layouts run at 4 threads,
+sign-off steps at 4 cores and the top's bench step at 6 (since
+``5eff1cc``). Its own wall time is printed at its end, and
 each result line gives the step's start and duration (since ``1ac1b8e``).
 The first CI of the side-by-side schedule took 1,290 s (21.5 minutes),
 within the aim of 30 minutes; its 90 minute time-out stays as a bound on a
 stalled step. The CI service's run of ``dd5062e`` took 1,847 s on the same
-steps as the 1,419 s before it, past the aim, which the new order is to
-bring back under (record 012, section 6).
+steps as the 1,419 s before it, past the aim; the new order took 1,436 s
+on this machine (record 012, section 6).
