@@ -241,18 +241,20 @@ check has not run.
        record whose iterations read the word between the writes of its two
        halves uses the new shape with the old slope.
      - low
-     - Proposed: the estimator's reads go first and the register access waits
-       for a free cycle. The table is written only while no channel of that
-       signal type is enabled (integration notes, section 6).
-     - None. The outcome is a rule of use.
+     - Each table read of the record sees the word as it stands at that
+       read, so a record may use the old and the new value (interface
+       specification, section 4).
+     - None. A type's table is written before its channels are enabled
+       (interface specification, section 1.4).
    * - T8
      - In ``shift`` both clocks run at 10 ns, and the ring tree is about
        300 ps shorter than the path to the top's core registers. A chain that
        passes from a ring register into a core register misses hold by about
        that much.
      - low
-     - The ring registers close chain 15 behind a lockup latch, so shift
-       crosses from ``clk_core`` to ``clk_ring`` only.
+     - The ring registers stand in the middle of the top segment of chain 15,
+       with a lockup latch at each change of clock, and both hops are timed
+       in ``shift`` (plan, section 8.5).
      - Scan shift check (passes). Flat timing in ``shift`` passes in the
        first revision.
    * - T9

@@ -28,9 +28,10 @@ test            ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]`
 A word is taken in every cycle in which ``smp_in_valid`` is 1. Sample ``j``
 of a word is ``[8j+7:8j]``, with I in its upper and Q in its lower nibble,
 and sample 0 is the earliest. Every word taken leaves on ``smp_out_*``
-exactly 5 cycles later, with ``smp_out_valid`` at 1. Words average no more
-than one in 161 cycles over a block (section 3.1 of the plan). While the core
-is in reset, words are dropped and ``smp_out_valid`` is 0.
+exactly 5 cycles later, with ``smp_out_valid`` at 1. Words come at least 4
+cycles apart, and the first words of consecutive blocks at least 10,304
+cycles (64 x 161) apart. While the core is in reset, words are dropped and
+``smp_out_valid`` is 0.
 
 1.2 Valid/ready links
 ---------------------
@@ -119,7 +120,7 @@ Code    Name           Payload                                             Clus.
 0x2     CODE_RATE      [31:0] code rate                                    yes    no
 0x3     CARRIER_PHASE  [31:0] carrier phase                                yes    no
 0x4     CODE_PHASE     [31:0] fraction, [37:32] window position,           yes    no
-                       [43:38] segment position
+                       [43:38] segment position, 0 to 32
 0x5     TAPS           [7:0] narrow, [15:8] wide, [23:16] reflected        yes    no
                        offset
 0x6     SETUP          [11:0] integration length, [13:12] signal type,     yes    yes
@@ -130,6 +131,8 @@ Code    Name           Payload                                             Clus.
                        [17:6] initial tau
 others  none           ignored, and counted by the top                     no     no
 ======  =============  ==================================================  =====  ======
+
+Payload bits that an opcode does not list are ignored.
 
 Effects in the cluster:
 
@@ -158,7 +161,8 @@ Effects in the engine:
 Register addresses are 16-bit word addresses of 32-bit registers. Bits
 ``[15:13]`` select the unit: 0 to 3 a cluster, 4 the engine, 7 the top. An
 access to another unit, to an unmapped address, or a write to a read-only
-register, returns error status, performs nothing and reads 0.
+register, returns error status, performs nothing and reads 0. Reserved bits
+must be written as 0.
 
 3.1 Cluster registers
 ---------------------
@@ -216,6 +220,7 @@ is a read followed by a write. The table below gives each case.
      - Outcome
    * - command or register write to a channel in use
      - held until the channel leaves use, then applied, so it takes effect from the channel's next slot (cluster) or next record (engine). Later commands to that partition wait behind it.
+       Whether a command taken at the pins less than 100 cycles before its channel's swap window is applied in that slot or held is free.
    * - read-modify-write started, then that channel's swap-in
      - the swap-in waits until the write is done
    * - command or register access and a swap on one bank, other channels
@@ -242,12 +247,16 @@ is a read followed by a write. The table below gives each case.
      - error status, and the access is not performed
    * - core reset during a ring access
      - error status, and the core side, once out of reset, waits for the request to be low before it takes another
+   * - register access to a bank word, the shape table or the estimator state during the reset sweep
+     - performed once the partition's sweep is done. The counter and status registers answer at once
    * - register read of a channel in use
      - the cluster answers with the bank word as it stands; the engine holds
        a state read until the channel leaves use
    * - register write to the chip bank
      - written as any bank word, and the refill-pending flags are left as
        they are
+   * - register write to a shape-table word that a record in the estimator reads
+     - each table read of the record sees the word as it stands at that read, so a record may use the old and the new value
    * - ring reset during a handshake
      - the core side finishes or drops the access whole, and its late acknowledge is ignored
 

@@ -128,8 +128,8 @@ so a rising overrun count marks the blocks around it as lost.
 3.4 Reset sweep
 ---------------
 
-After a core reset each cluster writes every channel word with its enable at
-0 and every accumulator word with a block count of 0 (128 writes to the
+After a core reset each cluster writes every channel word as 0 and every
+accumulator word with a block count of 0 (128 writes to the
 channel bank, 64 to each accumulator bank), and clears the refill-pending
 flags. The engine writes every tap-history and estimator-state word to zero
 (256 writes to each of its six 256x128 macros). ``cmd_ready`` stays low until
@@ -294,7 +294,7 @@ Refill request. Let ``M`` be the largest of the current narrow, wide and
 reflected offsets. The trailing tap lies at ``Phi_n - M*2^26``. If bit 37 of
 that value differs between samples 0 and 511 of the slot, the trailing tap has
 left the half it started in, and the refill unit requests that half and sets
-its pending flag.
+its pending flag. The request is made with the slot's write-back.
 
 Chip fill. Fills, commands and register accesses reach the banks through one
 update engine, one at a time, and a waiting fill goes ahead of the others. A
@@ -379,8 +379,8 @@ tap history      fakeram_256x128  4      256 bits a channel over a pair:
                                          ``[240]``
 estimator state  fakeram_256x128  2      see the state table
 shape table      fakeram_256x64   1      address ``{signal type, step}``;
-                                         ``[15:0]`` shape ``S``,
-                                         ``[31:16]`` slope ``D``
+                                         ``[15:0]`` shape ``S`` and
+                                         ``[31:16]`` slope ``D``, both signed
 ===============  ===============  =====  =====================================
 
 The table below gives the estimator state word.
@@ -434,9 +434,10 @@ toward the reflected tap::
     tau = min(max(tau + min(max(e >>> 2, -64), 64), 0), 4095)
 
 Correction. Taps 0, 1, 3 and 4 sit ``delta_t = 16 * o_t`` from the prompt
-(``o_t`` as in 4.4). Each is corrected by the modeled reflection,
-``T'_t = sat_20(T_t - ((a * R(|delta_t + tau|)) >>> 14))``, with ``|x|``
-taken before ``min``. The corrected prompt is ``D``.
+(``o_t`` as in 4.4). Each tap ``T_t = (H_2t, H_2t+1)`` is corrected by the
+modeled reflection, ``T'_t = sat_20(T_t - ((a * R(|delta_t + tau|)) >>> 14))``,
+with ``tau`` after its update and ``|x|`` taken before ``min``. The corrected
+prompt is ``D``.
 
 Discriminator. ``E = 2(T'_1 - T'_3) - (T'_0 - T'_4)`` (complex, exact),
 ``disc = sat_24((E_I * D_I + E_Q * D_Q) >>> 20)``,
@@ -885,12 +886,20 @@ path. Section 10 counts this.
 8.5 Shift mode
 --------------
 
-In ``shift`` both clocks run at 10 ns. The ring tree is about 300 ps shorter
-than the clock path to the core registers of the top, and a shift path from a
-ring register into a core register would need about 300 ps of hold delay.
-The ring registers therefore close their chain, after all core registers on
-it. Shift then crosses from ``clk_core`` to ``clk_ring`` only, which is safe
-for hold.
+In ``shift`` both clocks run in phase at 10 ns, and the ring tree is about
+300 ps shorter than the clock path to the core registers of the top. The ring
+registers stand in the middle of the top segment of chain 15, and the chain
+returns to ``clk_core`` after them. A lockup latch stands at each change of
+clock. The latch on ``clk_ring`` passes its bit at the falling edge, half a
+ring period before the next core register samples, which meets hold without
+added delay. Both hops are timed in ``shift`` as they stand.
+
+In ``shift`` the paths from ``clk_ring`` to the D pins of core registers keep
+the crossing bound of ``func`` (one core period) and are not checked for
+hold. Hold repair would otherwise give the ring crossings into those pins
+about 300 ps of buffers, which would break their bound in ``func``. The scan
+flip-flops take their scan input in ``shift``, but the cells' timing arcs
+check D whatever the scan enable holds.
 
 9. Power
 ========

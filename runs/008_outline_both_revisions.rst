@@ -136,8 +136,8 @@ The figures of each level and revision were therefore written first, by
 runs of the checks that give them (``--record --only bench,size,placement,
 routing,power,slack,constrained,exceptions``), and the whole runs were made
 after them with the release bars. Four such runs side by side, with the
-helpers' bench runs, took the machine's 47 GB: the kernel stopped one whole
-run and two tile jobs of the routing check. Later runs went two or three at
+bench runs that ran alongside them, took the machine's 47 GB: the kernel
+stopped one whole run and two tile jobs of the routing check. Later runs went two or three at
 a time on 5 to 7 cores each.
 
 The first whole runs of the second revision's engine failed two checks::
