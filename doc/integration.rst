@@ -173,10 +173,11 @@ Reset           Effect                                          First access aft
 ``rst_core_n``  within 8 core cycles every valid and ready       sample words are taken once the core leaves
                 that the block drives is 0. Every channel        reset, 37 core cycles after the edge, and
                 stops and must be set up again. A ring access    the first word taken starts block 0. The
-                that is outstanding or arrives in the reset is   first command is taken two cycles after
-                answered with error status and not performed.    ``cmd_ready`` rises, once every partition
-                                                                 has cleared its channels (about 300 core
-                                                                 cycles later).
+                that arrives in the reset is answered with       first command is taken two cycles after
+                error status and not performed. An outstanding   ``cmd_ready`` rises, once every partition
+                one is answered with error status only if it     has cleared its channels (about 300 core
+                was not performed, or was a read whose value     cycles later).
+                was lost.
 ``rst_ring_n``  the ring node returns to idle and forwards       the ring node takes packets from its third
                 nothing. An access that the core side has        ``clk_ring`` edge on, and the first access
                 accepted is finished or dropped whole, and its   is performed as any other.

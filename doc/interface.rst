@@ -241,7 +241,7 @@ is a read followed by a write. The table below gives each case.
    * - ring access while the core is in reset
      - error status, and the access is not performed
    * - core reset during a ring access
-     - error status, and the core side, once out of reset, waits for the request to be low before it takes another
+     - a write that its owner performed before the reset is answered with done, and one that was not performed with error status. A read is answered with its value if that came back before the reset, and otherwise with error status and data 0. The core side, once out of reset, waits for the request to be low before it takes another
    * - register read of a channel in use
      - the cluster answers with the bank word as it stands; the engine holds
        a state read until the channel leaves use

@@ -67,8 +67,10 @@ Reset of the core domain alone:
 * every core flip-flop returns to its reset value, and every partition runs
   its reset sweep (section 3.4) before it takes commands;
 * every channel stops, and must be set up again;
-* the ring node answers an access that is outstanding, or that arrives while
-  the core is in reset, with error status, and performs nothing.
+* the ring node answers an access that arrives while the core is in reset
+  with error status, and performs nothing. An outstanding access is answered
+  with error status only if it was not performed, or if it was a read whose
+  value was lost, and a performed write is answered with done (section 6.4).
 
 Reset of the ring domain alone:
 
@@ -570,9 +572,20 @@ not match. The core side drives a busy level from the cycle it accepts a
 request until its acknowledge ends, and after a ring reset the ring node sends
 no request until it sees busy low through a synchronizer that resets to busy.
 After its own reset the core side takes a request only once it has seen the
-request low. The ring node ends an outstanding access with error status when
-its synchronized core-reset flag rises, and answers every access with error
-status while that flag is set.
+request low.
+
+A write is performed in the same cycle in which its owner passes the packet on
+with done set, and a partition performs no register write once its reset has
+reached it. A flag in the top, taken from each partition's ring output, marks
+a write passed on as done without error. The core side keeps, in a register
+that no reset clears, whether the access it accepted was such a write. This
+record is cleared while the request is low, and it is settled three core
+cycles after a core reset, long before the ring node sees that reset through
+its synchronizer. When the ring node sees the core reset while it waits for an
+acknowledge, it answers from the acknowledge if one came, and otherwise from
+the record: done for a performed write, and error status for any other access.
+While the core-reset flag is set, the ring node answers every new access with
+error status.
 
 
 7. Floorplan

@@ -275,12 +275,15 @@ module rc_engine_node
     end
   end
 
+  // No write in the first cycle of a reset, in which operation_step still
+  // stands at 3. The reset drops the packet's answer in that cycle, so the
+  // write must not be performed either.
   logic write_operation;
 
   assign write_operation  = !use_packet || packet_write;
-  assign state_write      = operation_done && operation == OPERATION_STATE && write_operation;
+  assign state_write      = operation_done && operation == OPERATION_STATE && write_operation && rst_n;
   assign state_write_data = write_word;
-  assign table_write      = operation_done && operation == OPERATION_TABLE && packet_write;
+  assign table_write      = operation_done && operation == OPERATION_TABLE && packet_write && rst_n;
   assign table_address    = packet_address[8:1];
   assign table_write_data = write_word[63:0];
 

@@ -21,6 +21,10 @@ module rc_ring_bridge
   output logic                 acknowledge_error,
   output logic [31:0]          acknowledge_data,
   output logic                 busy,
+  output logic                 write_performed,
+
+  // writes passed on as done at the partitions' outputs
+  input  logic [4:0]           write_done,
 
   // internal register ring
   output logic                 launch_valid,
@@ -37,6 +41,7 @@ module rc_ring_bridge
   logic [15:0] launch_address;
   logic [31:0] launch_word;
   logic        return_error;
+  logic        request_held;
 
   // --------------------------------------------------------------------------
   // Request synchronizer
@@ -117,6 +122,29 @@ module rc_ring_bridge
     if (finish) begin
       acknowledge_error <= return_error;
       acknowledge_data  <= return_error ? 32'd0 : return_data[REG_DATA_LSB +: 32];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Performed write
+  // --------------------------------------------------------------------------
+  // No reset here, so that a core reset leaves both flags as they stand for
+  // the ring node, which reads write_performed once it sees that reset.
+  // request_held keeps a write that completes after the request has fallen,
+  // as after a ring reset, from counting for the next request.
+  always_ff @(posedge clk_core) begin
+    if (accept) begin
+      request_held <= 1'b1;
+    end else if (!request_seen) begin
+      request_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (accept || !request_seen) begin
+      write_performed <= 1'b0;
+    end else if (request_held && write_done != '0) begin
+      write_performed <= 1'b1;
     end
   end
 

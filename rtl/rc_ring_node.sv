@@ -27,7 +27,8 @@ module rc_ring_node
   input  logic        acknowledge_error,
   input  logic [31:0] acknowledge_data,
   input  logic        core_busy,
-  input  logic        core_running
+  input  logic        core_running,
+  input  logic        write_performed
 );
 
   typedef enum logic [2:0] {
@@ -44,6 +45,7 @@ module rc_ring_node
   logic        acknowledge_seen;
   logic        busy_seen;
   logic        core_seen;
+  logic        acknowledged;
 
   logic        in_data_phase;
   logic        zero_data;
@@ -143,8 +145,13 @@ module rc_ring_node
   // --------------------------------------------------------------------------
   // Access sequence
   // --------------------------------------------------------------------------
-  // While the synchronized core reset is seen, an access waiting to be issued
-  // or waiting for its acknowledge is answered at once with error status.
+  // While the synchronized core reset is seen, an access not yet issued is
+  // answered at once with error status. One waiting for its acknowledge is
+  // answered from write_performed if no acknowledge came. That flag settles
+  // within three core cycles of the reset, well before this synchronizer
+  // shows it, and holds until the request falls.
+  assign acknowledged = acknowledge_seen && acknowledge_tag == request_tag;
+
   always_ff @(posedge clk_ring) begin
     if (!rst_n) begin
       state       <= IDLE;
@@ -172,10 +179,7 @@ module rc_ring_node
           end
         end
         WAIT: begin
-          if (!core_seen) begin
-            request <= 1'b0;
-            state   <= ANSWER_HEADER;
-          end else if (acknowledge_seen && acknowledge_tag == request_tag) begin
+          if (acknowledged || !core_seen) begin
             request <= 1'b0;
             state   <= ANSWER_HEADER;
           end
@@ -207,15 +211,17 @@ module rc_ring_node
     if (take_data) begin
       request_data <= ring_in_data;
     end
-    if ((state == ISSUE || state == WAIT) && !core_seen) begin
-      answer_error <= 1'b1;
-      if (!request_write) begin
-        request_data <= '0;
-      end
-    end else if (state == WAIT && acknowledge_seen && acknowledge_tag == request_tag) begin
+    if (state == WAIT && acknowledged) begin
       answer_error <= acknowledge_error;
       if (!request_write) begin
         request_data <= acknowledge_data;
+      end
+    end else if ((state == ISSUE || state == WAIT) && !core_seen) begin
+      // a matching acknowledge_tag shows that the core side took this request
+      answer_error <= !(state == WAIT && request_write && write_performed
+                        && acknowledge_tag == request_tag);
+      if (!request_write) begin
+        request_data <= '0;
       end
     end
   end

@@ -209,6 +209,7 @@ module rhone_corr
   logic        ring_acknowledge_error;
   logic [31:0] ring_acknowledge_data;
   logic        ring_busy;
+  logic        ring_write_performed;
 
   rc_ring_node u_ring_node (
     .clk_ring          (clk_ring),
@@ -227,7 +228,8 @@ module rhone_corr
     .acknowledge_error (ring_acknowledge_error),
     .acknowledge_data  (ring_acknowledge_data),
     .core_busy         (ring_busy),
-    .core_running      (core_rst_n)
+    .core_running      (core_rst_n),
+    .write_performed   (ring_write_performed)
   );
 
   logic                 launch_valid;
@@ -241,6 +243,7 @@ module rhone_corr
   logic [4:0][REG_WIDTH-1:0] ring_stage_data;
   logic                      ring_head_valid;
   logic [REG_WIDTH-1:0]      ring_head_data;
+  logic [4:0]                ring_write_done;
 
   rc_ring_bridge u_ring_bridge (
     .clk_core          (clk_core),
@@ -255,6 +258,8 @@ module rhone_corr
     .acknowledge_error (ring_acknowledge_error),
     .acknowledge_data  (ring_acknowledge_data),
     .busy              (ring_busy),
+    .write_performed   (ring_write_performed),
+    .write_done        (ring_write_done),
     .launch_valid      (launch_valid),
     .launch_data       (launch_data),
     .return_valid      (ring_stage_valid[4]),
@@ -287,6 +292,18 @@ module rhone_corr
 
   always_ff @(posedge clk_core) begin
     ring_stage_data <= ring_tap_data;
+  end
+
+  // performed writes at the partition outputs
+  // No reset, so that a write finished in the cycle before a partition's own
+  // reset is still seen while the top is already in reset.
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 5; k++) begin
+      ring_write_done[k] <= ring_tap_valid[k]
+                         && ring_tap_data[k][REG_WRITE_BIT]
+                         && ring_tap_data[k][REG_DONE_BIT]
+                         && !ring_tap_data[k][REG_ERROR_BIT];
+    end
   end
 
   // ==========================================================================
