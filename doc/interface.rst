@@ -246,7 +246,7 @@ is a read followed by a write. The table below gives each case.
    * - ring access while the core is in reset
      - error status, and the access is not performed
    * - core reset during a ring access
-     - error status, and the core side, once out of reset, waits for the request to be low before it takes another
+     - a write that its owner performed before the reset is answered with done, and one that was not performed with error status. A read is answered with its value if that came back before the reset, and otherwise with error status and data 0. The core side, once out of reset, waits for the request to be low before it takes another
    * - register access to a bank word, the shape table or the estimator state during the reset sweep
      - performed once the partition's sweep is done. The counter and status registers answer at once
    * - register read of a channel in use
