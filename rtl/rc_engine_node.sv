@@ -173,13 +173,26 @@ module rc_engine_node
   // --------------------------------------------------------------------------
 
   logic        use_packet;
+  logic        packet_chosen;
   logic [1:0]  operation;
   logic [1:0]  operation_step;
   logic        operation_packet;
   logic        operation_done;
+  logic        packet_done;
   logic [31:0] answer;
 
-  assign use_packet = operation_step != 2'd0 ? operation_packet : packet_held;
+  assign use_packet = operation_step != 2'd0 ? operation_packet : packet_chosen;
+
+  // Switch between the held packet and the queued command only at phase 3,
+  // after the round's writes, so that a request or clear and the completion
+  // decided in one round all act on the same one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_chosen <= 1'b0;
+    end else if (phase == 4'd3) begin
+      packet_chosen <= packet_held && !packet_done;
+    end
+  end
 
   always_comb begin
     if (use_packet) begin
@@ -234,6 +247,7 @@ module rc_engine_node
   end
 
   assign operation_done = operation_step == 2'd3;
+  assign packet_done    = use_packet && operation_done;
 
   // read in step 0, modify in step 2, write in step 3
   logic [127:0] read_word;
@@ -245,10 +259,18 @@ module rc_engine_node
     modified = read_word;
     if (use_packet) begin
       if (operation == OPERATION_TABLE) begin
-        modified[32*packet_address[0] +: 32] = packet_data;
+        case (packet_address[0])
+          1'b0: modified[31:0]  = packet_data;
+          1'b1: modified[63:32] = packet_data;
+        endcase
       end else begin
-        modified[32*packet_address[1:0] +: 32] = packet_data;
-        modified[127:106]                      = '0;
+        case (packet_address[1:0])
+          2'd0: modified[31:0]   = packet_data;
+          2'd1: modified[63:32]  = packet_data;
+          2'd2: modified[95:64]  = packet_data;
+          2'd3: modified[127:96] = packet_data;
+        endcase
+        modified[127:106] = '0;
       end
     end else if (command_opcode == OP_WEIGHTS) begin
       modified[83:68] = command_payload[31:16];
@@ -298,11 +320,11 @@ module rc_engine_node
     end else begin
       if (arriving_own && (arriving_table || arriving_state)) begin
         packet_held <= 1'b1;
-      end else if (use_packet && operation_done) begin
+      end else if (packet_done) begin
         packet_held <= 1'b0;
       end
       reg_out_valid <= (reg_in_valid && !arriving_own) || (arriving_own && !(arriving_table || arriving_state)) ||
-                       (use_packet && operation_done);
+                       packet_done;
     end
   end
 
@@ -319,7 +341,7 @@ module rc_engine_node
       if (!reg_in_data[REG_WRITE_BIT]) begin
         reg_out_data[REG_DATA_LSB+31:REG_DATA_LSB] <= direct_error ? 32'd0 : direct_value;
       end
-    end else if (use_packet && operation_done) begin
+    end else if (packet_done) begin
       reg_out_data                 <= packet;
       reg_out_data[REG_DONE_BIT]   <= 1'b1;
       if (!packet_write) begin
