@@ -71,6 +71,60 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; test_mode is 0 in functional use"
 
 # -----------------------------------------------------------------------------
+# Bench
+# -----------------------------------------------------------------------------
+# Runs of the top's bench that the design's own list leaves out: ring writes
+# cut by a core reset, and ring accesses of the estimator state and the shape
+# table that meet a command. The files are those of the design's bench.
+[[extra_bench]]
+top      = "rc_tb"
+plusargs = ["+test=ring_reset_write", "+test=setup_collision"]
+files    = [
+    "rtl/rc_bank_update.sv",
+    "rtl/rc_chip_router.sv",
+    "rtl/rc_clock_gate.sv",
+    "rtl/rc_cluster.sv",
+    "rtl/rc_cluster_node.sv",
+    "rtl/rc_command_split.sv",
+    "rtl/rc_dump_buffer.sv",
+    "rtl/rc_dump_merge.sv",
+    "rtl/rc_lane.sv",
+    "rtl/rc_lane_accumulator.sv",
+    "rtl/rc_lane_accumulators.sv",
+    "rtl/rc_lane_carrier.sv",
+    "rtl/rc_lane_code.sv",
+    "rtl/rc_lane_replica.sv",
+    "rtl/rc_lane_table.sv",
+    "rtl/rc_lane_tap_phase.sv",
+    "rtl/rc_lane_wipe.sv",
+    "rtl/rc_meas_queue.sv",
+    "rtl/rc_queue.sv",
+    "rtl/rc_refill.sv",
+    "rtl/rc_reset_control.sv",
+    "rtl/rc_ring_bridge.sv",
+    "rtl/rc_ring_node.sv",
+    "rtl/rc_round_robin.sv",
+    "rtl/rc_sample_buffer.sv",
+    "rtl/rc_sample_path.sv",
+    "rtl/rc_sequencer.sv",
+    "rtl/rc_sram_128x64.sv",
+    "rtl/rc_sram_256x32.sv",
+    "rtl/rc_sram_64x256.sv",
+    "rtl/rc_sync.sv",
+    "rtl/rc_top_registers.sv",
+    "rtl/rhone_corr.sv",
+    "model/rc_model_pkg.sv",
+    "tb/rc_tb_pkg.sv",
+    "tb/rc_tb.sv",
+    "sim/ICGx1_ASAP7_75t_R.sv",
+    "sim/fakeram7_128x64.sv",
+    "sim/fakeram7_256x32.sv",
+    "sim/fakeram7_64x256.sv",
+    "sim/fakeram_256x128.sv",
+    "sim/fakeram_256x64.sv",
+]
+
+# -----------------------------------------------------------------------------
 # Mutants
 # -----------------------------------------------------------------------------
 # The mutant build reads this module through Yosys, which writes the quarter

@@ -266,10 +266,12 @@ reason = "the request's address, write data and tag, and the acknowledge's read 
 # -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
-# The late chip fill run, built from the files of the design's bench.
+# Runs that the design's own list leaves out: late chip fills, ring writes cut
+# by a core reset, and ring accesses of the engine that meet a command. They
+# are built from the files of the design's bench.
 [[extra_bench]]
 top      = "rc_tb"
-plusargs = ["+test=t5"]
+plusargs = ["+test=t5", "+test=ring_reset_write", "+test=setup_collision"]
 files    = [
     "model/rc_model_pkg.sv",
     "tb/rc_tb_pkg.sv",

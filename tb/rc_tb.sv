@@ -129,6 +129,7 @@ module rc_tb;
   bit     fill_hold [512];
   bit     core_in_reset;
   longint reset_assert_cycle;
+  longint reset_release_cycle;
   bit     ring_in_reset;
   bit     core_ready_seen;
   bit     verbose;
@@ -191,6 +192,7 @@ module rc_tb;
   int             unknown_count;
   longint         records_kept;
   longint         records_by_block [longint];
+  string          record_note [int];
 
   // forwarded samples
   logic [63:0]    forward_words [$];
@@ -252,6 +254,7 @@ module rc_tb;
     records_by_block.delete();
     fill_queue.delete();
     fill_held.delete();
+    record_note.delete();
     meas_have_beat0  = 1'b0;
     forward_optional_before = 0;
   endfunction
@@ -597,8 +600,14 @@ module rc_tb;
     end
 
     if (!found) begin
-      fail($sformatf("channel %0d block %0d record mismatch\n  got      %h\n  expected %h",
-                     channel, entry.block, meas, first_result.meas));
+      string detail;
+      detail = "";
+      if (meas[33] !== first_result.meas[33]) begin
+        detail = $sformatf(", history restart bit %b, expected %b", meas[33], first_result.meas[33]);
+      end
+      if (record_note.exists(channel)) detail = {detail, "\n  ", record_note[channel]};
+      fail($sformatf("channel %0d block %0d record mismatch%s\n  got      %h\n  expected %h",
+                     channel, entry.block, detail, meas, first_result.meas));
       engine_state[channel] = first_result.next;
       for (int i = 0; i < definite; i++) void'(engine_updates[channel].pop_front());
       if (entry.alternatives > 1) begin
@@ -607,6 +616,7 @@ module rc_tb;
         match_requests(channel);
       end
     end
+    record_note.delete(channel);
     mark_lane(channel, entry.block, 1, meas[32]);
     records_kept++;
     if (records_by_block.exists(entry.block)) records_by_block[entry.block]++;
@@ -802,6 +812,35 @@ module rc_tb;
   bit            ring_have_header;
   int            ring_tag;
 
+  // A gated packet waits for a ring edge in a bin that the mask allows. The
+  // bins split each cycle of the engine's phase wheel, counted from the last
+  // core reset release, into the halves before and after mid-cycle, since the
+  // ring edge's place within the core cycle also moves the packet's arrival.
+  localparam int WHEEL_CYCLES = 12;
+  localparam int WHEEL_BINS   = 2 * WHEEL_CYCLES;
+
+  bit            ring_gate_armed;
+  logic [23:0]   ring_gate_mask;
+  longint        ring_gate_cycle;
+  int            ring_gate_bin;
+  realtime       core_edge_time;
+  realtime       core_edge_period;
+
+  always @(posedge clk_core) begin
+    core_edge_period = $realtime - core_edge_time;
+    core_edge_time   = $realtime;
+  end
+
+  function automatic int wheel_position(longint when);
+    return int'((when - reset_release_cycle) % longint'(WHEEL_CYCLES));
+  endfunction
+
+  function automatic int wheel_bin();
+    bit late;
+    late = 2.0 * ($realtime - core_edge_time) >= core_edge_period;
+    return 2 * wheel_position(cycle) + int'(late);
+  endfunction
+
   always @(posedge clk_ring) begin
     ring_cycle <= ring_cycle + 1;
 
@@ -852,8 +891,13 @@ module rc_tb;
     end
 
     // words out
-    if (ring_transmit.size() > 0) begin
+    if (ring_transmit.size() > 0 && (!ring_gate_armed || ring_gate_mask[wheel_bin()])) begin
       {ring_in_valid, ring_in_data} <= ring_transmit.pop_front();
+      if (ring_gate_armed) begin
+        ring_gate_armed = 1'b0;
+        ring_gate_cycle = cycle;
+        ring_gate_bin   = wheel_bin();
+      end
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data  <= '0;
@@ -1135,6 +1179,7 @@ module rc_tb;
     @(posedge clk_core);
     #0.05;
     rst_core_n          = 1'b1;
+    reset_release_cycle = cycle;
     core_ready_seen     = 1'b0;
     repeat (2) @(posedge clk_core);
     core_in_reset = 1'b0;
@@ -2024,6 +2069,435 @@ module rc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Ring writes cut by a core reset
+  // --------------------------------------------------------------------------
+  localparam int CUT_HOLD_CYCLES = 5;
+
+  int cut_performed;
+  int cut_refused;
+
+  // The core reset falls the given number of core cycles after the write's
+  // header is on the pins and is held for CUT_HOLD_CYCLES. Once the core is
+  // ready again the word is read, and an answer with error must mean that
+  // the word still holds its old value.
+  task automatic cut_write(logic [15:0] address, logic [31:0] old_value, logic [31:0] new_value,
+                           int delay, bit read_only, output logic [31:0] now_value);
+    int           tag;
+    int           read_tag;
+    bit           answered;
+    bit           read_answered;
+    ring_answer_t answer;
+    ring_answer_t read_back;
+    longint       header_cycle;
+    string        access;
+    now_value = old_value;
+
+    ring_start(1'b1, address, new_value, tag);
+    @(posedge clk_ring);
+    header_cycle = cycle;
+    wait_until(header_cycle + longint'(delay));
+    assert_core_reset();
+    access = $sformatf("write of %h to %h cut by a core reset %0d cycles after its header",
+                       new_value, address, reset_assert_cycle - header_cycle);
+    repeat (CUT_HOLD_CYCLES - 1) @(posedge clk_core);
+    release_core_reset();
+    wait_core_ready();
+    ring_wait(tag, 400, answer, answered);
+    ring_start(1'b0, address, 32'h0, read_tag);
+    ring_wait(read_tag, 400, read_back, read_answered);
+
+    // one answer each
+    if (!answered) begin
+      fail($sformatf("%s: no answer", access));
+    end else if (answer.header[27] !== 1'b1 || answer.header[15:0] !== address) begin
+      fail($sformatf("%s: answer header %h", access, answer.header));
+    end else if (answer.data !== new_value) begin
+      fail($sformatf("%s: answer carries %h, not the write data", access, answer.data));
+    end
+    if (!read_answered) begin
+      fail($sformatf("no answer to the read after the %s", access));
+      return;
+    end
+    if (read_back.header[25] !== 1'b0) begin
+      fail($sformatf("read after the %s answered with error", access));
+      return;
+    end
+    repeat (20) @(posedge clk_ring);
+    if (ring_answers.exists(tag)) fail($sformatf("%s: second answer", access));
+    if (ring_answers.exists(read_tag)) fail($sformatf("read after the %s: second answer", access));
+    if (!answered) return;
+
+    // error status only for a write not performed
+    if (read_back.data !== old_value && read_back.data !== new_value) begin
+      fail($sformatf("%s: read gives %h, neither the old value %h nor the new", access,
+                     read_back.data, old_value));
+    end else if (read_only && answer.header[25] !== 1'b1) begin
+      fail($sformatf("%s: answered without error, but the register is read-only", access));
+    end else if (answer.header[25] === 1'b1 && read_back.data === new_value) begin
+      fail($sformatf("%s: answered with error although performed (read gives the new value %h)",
+                     access, new_value));
+    end else if (answer.header[25] === 1'b0 && read_back.data === old_value) begin
+      fail($sformatf("%s: answered without error but not performed (read gives the old value %h)",
+                     access, old_value));
+    end
+    if (read_back.data === new_value) cut_performed++;
+    else cut_refused++;
+    now_value = read_back.data;
+    if (verbose) $display("%s: error %b, read %h", access, answer.header[25], read_back.data);
+  endtask
+
+  localparam int CUT_CHANNEL = 77;
+
+  // Reset delays are sparse outside 50 to 110 cycles after the header, the
+  // band in which the acknowledge is on its way back, and dense inside it.
+  function automatic int cut_delay(int index, int dense_step, int sparse_step);
+    int sparse_low;
+    int dense;
+    sparse_low = (50 + sparse_step - 1) / sparse_step;
+    dense      = (110 - 50) / dense_step + 1;
+    if (index < sparse_low) return index * sparse_step;
+    if (index < sparse_low + dense) return 50 + (index - sparse_low) * dense_step;
+    return 110 + (index - sparse_low - dense + 1) * sparse_step;
+  endfunction
+
+  task automatic run_ring_reset_write();
+    logic [15:0] shape_address;
+    logic [15:0] rate_address;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    int          delay;
+    int          trial;
+    shape_address = {3'd4, 4'd0, 8'h62, 1'b1};
+    rate_address  = bank_address(CUT_CHANNEL, 1, 1);
+    trial         = 0;
+
+    // shape-table word
+    register_write(shape_address, 32'h0062_0001);
+    value = register_value(shape_address);
+    for (int index = 0; ; index++) begin
+      delay = cut_delay(index, 1, 4);
+      if (delay > 160) break;
+      trial++;
+      next_value = {8'h5A, 8'(trial), 16'(delay)};
+      cut_write(shape_address, value, next_value, delay, 1'b0, value);
+      shape[64 * 'h62 + 32 +: 32] = value;
+    end
+
+    // code rate, a cluster bank word that the reset sweep keeps
+    register_write(rate_address, 32'h0444_4444);
+    value = register_value(rate_address);
+    for (int index = 0; ; index++) begin
+      delay = cut_delay(index, 3, 6);
+      if (delay > 160) break;
+      trial++;
+      next_value = {8'h0C, 8'(trial), 16'(delay)};
+      cut_write(rate_address, value, next_value, delay, 1'b0, value);
+      lane_state[CUT_CHANNEL].rate[63:32] = value;
+    end
+
+    // read-only top register
+    for (int index = 0; index < 4; index++) begin
+      delay = 20 + 40 * index;
+      trial++;
+      cut_write(16'hE000, IDENTITY, {8'hE0, 8'(trial), 16'(delay)}, delay, 1'b1, value);
+    end
+    $display("ring_reset_write: %0d writes performed, %0d not performed", cut_performed, cut_refused);
+    if (cut_performed == 0 || cut_refused == 0) fail("bench: the reset sweep did not reach both outcomes");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring accesses of the engine that meet a command
+  // --------------------------------------------------------------------------
+  // A packet reaches the engine's node a fixed time after its header, and a
+  // command a fixed time after it is sent, but where both fall on the phase
+  // wheel is not seen at the pins. So headers are placed in every bin of the
+  // wheel, and for each bin the command follows at MEET_STEPS offsets a wheel
+  // apart, from MEET_FIRST on. One of these pairs reaches the node in the
+  // cycle in which the command is decided.
+  localparam int MEET_FIRST  = 38;
+  localparam int MEET_STEPS  = 4;
+  localparam int MEET_BLOCKS = 3;
+  localparam int MEET_GAP    = 2;
+  // A channel meets nothing from two slots before its slot start until its
+  // record has surely left the engine.
+  localparam longint MEET_BEFORE = 2 * SLOT_CYCLES;
+  localparam longint MEET_AFTER  = 3 * SLOT_CYCLES;
+
+  localparam int ACCESS_STATE_READ  = 0;
+  localparam int ACCESS_STATE_WRITE = 1;
+  localparam int ACCESS_TABLE_READ  = 2;
+
+  localparam int MEET_SETUP  = 0;
+  localparam int MEET_ENGINE = 1;
+
+  // channels in use in the engine, from this slot of block 1 on
+  localparam int     IN_USE_TRIALS     = 6;
+  localparam int     IN_USE_FIRST_SLOT = 8;
+  localparam longint IN_USE_DELAY      = 360;
+
+  int meet_trials;
+  int in_use_written [$];
+  bit in_use_done;
+
+  function automatic longint meet_block_start(int block);
+    return block_start[0] + BLOCK_CYCLES * block;
+  endfunction
+
+  // far from every slot of the run, with a slot still to come
+  function automatic bit meet_free(int channel, longint when);
+    longint start;
+    int     slot;
+    bit     later;
+    later = 1'b0;
+    slot  = channel % 32;
+    for (int block = 0; block < MEET_BLOCKS; block++) begin
+      start = meet_block_start(block) + SLOT_CYCLES * slot;
+      if (when > start - MEET_BEFORE && when < start + MEET_AFTER) return 1'b0;
+      if (start > when + MEET_BEFORE) later = 1'b1;
+    end
+    return later && !record_note.exists(channel);
+  endfunction
+
+  // A channel for one role: one whose history the model holds as kept
+  // when kept is set.
+  function automatic int meet_channel(longint when, int count, int avoid, bit kept, int salt);
+    logic [63:0]   noise;
+    int            channel;
+    engine_state_t state;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      noise   = mix(64'(salt) * 64'd7919 + 64'(attempt));
+      channel = int'(noise[31:0] % 32'(count));
+      state   = settled_engine(channel);
+      if (channel != avoid && meet_free(channel, when) && (!kept || state.history[240] === 1'b1)) begin
+        return channel;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string opcode_name(logic [3:0] opcode);
+    case (opcode)
+      OP_SETUP:   return "SETUP";
+      OP_WEIGHTS: return "WEIGHTS";
+      OP_LOOP:    return "LOOP";
+      default:    return $sformatf("command %h", opcode);
+    endcase
+  endfunction
+
+  function automatic logic [63:0] meet_command(int kind, int channel, int trial);
+    lane_state_t lane;
+    logic [63:0] noise;
+    lane  = settled_lane(channel);
+    noise = mix(64'(trial) ^ 64'h5E7C);
+    if (kind == MEET_SETUP) return setup_command(channel, lane.acc1[254:243], lane.chan[61:60], 1'b1);
+    if (trial % 2 == 0) return loop_command(channel, noise[3:0] % 4, noise[5:4], noise[17:6]);
+    return weights_command(channel, 16'd12000 + 16'(noise[27:16]), 16'd4000 + 16'(noise[43:32]));
+  endfunction
+
+  // One set covers targets on the wheel, each bin or each whole cycle, with
+  // steps offsets a wheel apart for each target. SETUP sets take the three
+  // kinds of access in turn, and the others reads of state and table.
+  task automatic meet_set(int command_kind, bit by_bin, int steps);
+    int           taken [WHEEL_BINS];
+    int           targets;
+    int           trials;
+    int           target;
+    logic [23:0]  mask;
+    int           x;
+    int           y;
+    int           id;
+    int           tag;
+    int           position;
+    int           offset;
+    int           kind;
+    bit           answered;
+    logic [15:0]  address;
+    logic [31:0]  data;
+    logic [31:0]  value;
+    logic [63:0]  word;
+    logic [63:0]  noise;
+    ring_answer_t answer;
+    string        access;
+    foreach (taken[i]) taken[i] = 0;
+    targets = by_bin ? WHEEL_BINS : WHEEL_CYCLES;
+    trials  = targets * steps;
+    for (int trial = 0; trial < trials; trial++) begin
+      meet_trials++;
+      if (command_kind == MEET_SETUP) kind = trial % 3;
+      else kind = (trial % 2 == 0) ? ACCESS_STATE_READ : ACCESS_TABLE_READ;
+      y = meet_channel(cycle + 300, (kind == ACCESS_TABLE_READ) ? 64 : 512, -1, 1'b1, 2 * meet_trials);
+      x = meet_channel(cycle + 300, 512, y, 1'b0, 2 * meet_trials + 1);
+      if (x < 0 || y < 0) begin
+        fail($sformatf("bench: no channel far from its slot for meeting %0d", meet_trials));
+        return;
+      end
+      noise = mix(64'(meet_trials) ^ 64'hAC7);
+      data  = 32'h0;
+      id    = -1;
+      if (kind == ACCESS_TABLE_READ) begin
+        address = {3'd4, 4'd0, 7'(y), 1'(trial), 1'b0};
+        access  = $sformatf("shape-table word %0d", 2 * y + trial % 2);
+      end else begin
+        address = {3'd4, 2'b01, 9'(y), 2'(trial)};
+        access  = $sformatf("estimator-state quarter %0d", trial % 4);
+      end
+      if (kind == ACCESS_STATE_WRITE) begin
+        data = noise[31:0];
+        id   = push_update(1, y, UPDATE_REGISTER, {32'd0, data}, address[1:0], 1'b0, cycle, NEVER);
+      end
+
+      // header in a target still short of offsets
+      mask = '0;
+      for (int bin = 0; bin < WHEEL_BINS; bin++) mask[bin] = taken[by_bin ? bin : bin / 2] < steps;
+      ring_gate_mask  = mask;
+      ring_gate_armed = 1'b1;
+      ring_start(kind == ACCESS_STATE_WRITE, address, data, tag);
+      while (ring_gate_armed) @(posedge clk_ring);
+      position = ring_gate_bin / 2;
+      target   = by_bin ? ring_gate_bin : position;
+      offset   = MEET_FIRST + position
+               + WHEEL_CYCLES * ((taken[target] * (MEET_STEPS / steps) + position) % MEET_STEPS);
+      taken[target]++;
+      word = meet_command(command_kind, x, trial);
+      wait_until(ring_gate_cycle + longint'(offset));
+      send_command(word);
+      if (kind == ACCESS_STATE_WRITE) access = $sformatf("ring write of channel %0d's %s", y, access);
+      else access = $sformatf("ring read of channel %0d's %s", y, access);
+      record_note[y] = $sformatf("channel %0d met a %s of channel %0d sent %0d cycles after the header of a %s",
+                                 y, opcode_name(word[63:60]), x, offset, access);
+      record_note[x] = $sformatf("channel %0d took a %s sent %0d cycles after the header of a %s",
+                                 x, opcode_name(word[63:60]), offset, access);
+
+      // Answer and value. The gap lets the core side's busy flag fall before
+      // the next header, so that every packet takes the same time to the
+      // engine.
+      ring_wait(tag, 400, answer, answered);
+      repeat (MEET_GAP) @(posedge clk_ring);
+      if (verbose) $display("meeting %0d: header %0d bin %0d offset %0d answer %0d x %0d y %0d",
+                            meet_trials, ring_gate_cycle, ring_gate_bin, offset, answer.core_time, x, y);
+      if (!answered) begin
+        fail($sformatf("no answer to the %s", access));
+        if (id >= 0) finish_register_update(1, y, id, cycle, 1'b0);
+        continue;
+      end
+      if (answer.header[25] !== 1'b0) fail($sformatf("%s answered with error", access));
+      if (id >= 0) begin
+        finish_register_update(1, y, id, answer.core_time, answer.header[25] === 1'b0);
+      end else begin
+        value = register_value(address);
+        if (answer.data !== value) fail($sformatf("%s gave %h, expected %h", access, answer.data, value));
+      end
+
+      // channels in use at once in block 1
+      if (!in_use_done && cycle >= meet_block_start(1) + SLOT_CYCLES * IN_USE_FIRST_SLOT) meet_in_use();
+    end
+  endtask
+
+  // A SETUP and a write of the rho and beta quarter for channels whose
+  // records of block 1 are in the engine, at delays across the record's stay.
+  // Both are held until the record's last write-back, so that the next
+  // record shows them. Each channel has no other update on its way, so that
+  // its block 1 record tells whether the update came before it.
+  function automatic int in_use_channel(int slot, int first_lane, int avoid);
+    int channel;
+    for (int lane = 0; lane < 16; lane++) begin
+      channel = 32 * ((first_lane + lane) % 16) + slot;
+      if (channel != avoid && engine_updates[channel].size() == 0 && !record_note.exists(channel)) begin
+        return channel;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic meet_in_use();
+    int           first;
+    int           slot;
+    longint       delay;
+    int           x;
+    int           y;
+    int           tag;
+    int           id;
+    bit           answered;
+    logic [15:0]  address;
+    logic [31:0]  data;
+    logic [63:0]  noise;
+    ring_answer_t answer;
+    in_use_done = 1'b1;
+    first       = int'((cycle - meet_block_start(1)) / SLOT_CYCLES) + 1;
+    for (int trial = 0; trial < IN_USE_TRIALS; trial++) begin
+      slot = first + trial;
+      x    = in_use_channel(slot, 5 * trial + 3, -1);
+      y    = in_use_channel(slot, 5 * trial + 10, x);
+      if (x < 0 || y < 0) begin
+        fail($sformatf("bench: no idle channel in slot %0d for a meeting in use", slot));
+        return;
+      end
+      delay = IN_USE_DELAY + 40 * trial;
+      wait_until(meet_block_start(1) + SLOT_CYCLES * slot + delay);
+      send_command(meet_command(MEET_SETUP, x, trial));
+      if (verbose) $display("in use: SETUP of channel %0d and write of channel %0d in cycle %0d", x, y, cycle);
+      record_note[x] = $sformatf("channel %0d took a SETUP while its record of block 1 was in the engine", x);
+      noise   = mix(64'(trial) ^ 64'h1E5E);
+      address = {3'd4, 2'b01, 9'(y), 2'd2};
+      data    = noise[31:0];
+      id      = push_update(1, y, UPDATE_REGISTER, {32'd0, data}, 2'd2, 1'b0, cycle, NEVER);
+      record_note[y] = {$sformatf("channel %0d took a write of rho and beta", y),
+                        " while its record of block 1 was in the engine"};
+      in_use_written.push_back(y);
+      ring_start(1'b1, address, data, tag);
+      ring_wait(tag, 400, answer, answered);
+      if (!answered) begin
+        fail($sformatf("no answer to the write of %h while its channel was in use", address));
+        finish_register_update(1, y, id, cycle, 1'b0);
+      end else begin
+        if (answer.header[25] !== 1'b0) fail($sformatf("write of %h in use answered with error", address));
+        finish_register_update(1, y, id, answer.core_time, answer.header[25] === 1'b0);
+      end
+    end
+  endtask
+
+  task automatic run_setup_collision();
+    channel_config_t settings;
+
+    // Each window starts 4 chips into half B, and the trailing tap stays in
+    // that half for the three blocks, so that no channel asks for a refill.
+    for (int c = 0; c < 512; c++) begin
+      settings = random_config(c, seed);
+      settings.signal_type = 2'(c % 2);
+      settings.window      = 6'd36;
+      setup_channel(c, settings);
+    end
+    write_shape(4'b0011);
+    wait_commands();
+    branches_done = 0;
+    fork
+      begin
+        feed_words(MEET_BLOCKS * 64, 161);
+        branches_done++;
+      end
+    join_none
+
+    wait_block(0);
+    wait_until(slot_start(0, 5));
+    meet_set(MEET_SETUP, 1'b1, MEET_STEPS);
+    meet_set(MEET_ENGINE, 1'b0, 1);
+    $display("setup_collision: %0d meetings, %0d of them with a channel in use", meet_trials + IN_USE_TRIALS,
+             IN_USE_TRIALS);
+    join_branches(1);
+    drain();
+
+    // every command and write reached a record
+    for (int c = 0; c < 512; c++) begin
+      if (engine_updates[c].size() > 0) begin
+        fail($sformatf("channel %0d: %0d engine updates never reached a record", c, engine_updates[c].size()));
+      end
+    end
+    foreach (in_use_written[i]) begin
+      for (int w = 0; w < 4; w++) register_check({3'd4, 2'b01, 9'(in_use_written[i]), 2'(w)});
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   longint watchdog_cycles;
@@ -2045,6 +2519,17 @@ module rc_tb;
     core_in_reset       = 1'b1;
     ring_in_reset       = 1'b1;
     reset_assert_cycle  = 0;
+    reset_release_cycle = 0;
+    cut_performed       = 0;
+    cut_refused         = 0;
+    meet_trials         = 0;
+    in_use_done         = 1'b0;
+    ring_gate_armed     = 1'b0;
+    ring_gate_mask      = '1;
+    ring_gate_cycle     = 0;
+    ring_gate_bin       = 0;
+    core_edge_time      = 0.0;
+    core_edge_period    = 1.0;
     cmd_ready_previous  = 1'b0;
     fill_ready_previous = 1'b0;
     meas_ready_history  = '0;
@@ -2084,17 +2569,19 @@ module rc_tb;
 
     bring_up();
     case (test_name)
-      "workload":     run_workload();
-      "core_reset":   run_core_reset();
-      "ring_reset":   run_ring_reset();
-      "backpressure": run_backpressure();
-      "refill":       run_refill();
-      "integrations": run_integrations();
-      "commands":     run_commands();
-      "registers":    run_registers();
-      "overruns":     run_overruns();
-      "t5":           run_t5();
-      default:        fail($sformatf("unknown run %s", test_name));
+      "workload":         run_workload();
+      "core_reset":       run_core_reset();
+      "ring_reset":       run_ring_reset();
+      "backpressure":     run_backpressure();
+      "refill":           run_refill();
+      "integrations":     run_integrations();
+      "commands":         run_commands();
+      "registers":        run_registers();
+      "overruns":         run_overruns();
+      "t5":               run_t5();
+      "ring_reset_write": run_ring_reset_write();
+      "setup_collision":  run_setup_collision();
+      default:            fail($sformatf("unknown run %s", test_name));
     endcase
     reconcile_drops();
     for (int c = 0; c < 512; c++) begin
