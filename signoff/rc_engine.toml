@@ -71,6 +71,32 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; test_mode is 0 in functional use"
 
 # -----------------------------------------------------------------------------
+# Mutants
+# -----------------------------------------------------------------------------
+# The mutant build reads this module through Yosys, which writes the quarter
+# merge of an estimator-state register write as an indexed part-select that
+# starts below bit 0. Verilator 5.046 takes such a select as if it started at
+# bit 0, and the write of quarter 2 in run commands (channel 409) is lost,
+# while the four-state simulator passes the same netlist and the RTL passes
+# in both. The module is therefore simulated as written.
+[[mutants.keep]]
+module = "rc_engine_node"
+reason = "Verilator misreads the negative-offset part-select that Yosys writes for the estimator-state quarter merge, so the mutant build of this module fails the unmutated bench"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data"]
+reason = "payload bits that no engine command uses and the reserved bits [50:48] of the command word are not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the engine has no clock gate, so its test-mode port is kept only for a port list like the clusters'"
+
+# -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
 # Runs of the top's bench that the design's own list leaves out: ring writes
@@ -123,29 +149,3 @@ files    = [
     "sim/fakeram_256x128.sv",
     "sim/fakeram_256x64.sv",
 ]
-
-# -----------------------------------------------------------------------------
-# Mutants
-# -----------------------------------------------------------------------------
-# The mutant build reads this module through Yosys, which writes the quarter
-# merge of an estimator-state register write as an indexed part-select that
-# starts below bit 0. Verilator 5.046 takes such a select as if it started at
-# bit 0, and the write of quarter 2 in run commands (channel 409) is lost,
-# while the four-state simulator passes the same netlist and the RTL passes
-# in both. The module is therefore simulated as written.
-[[mutants.keep]]
-module = "rc_engine_node"
-reason = "Verilator misreads the negative-offset part-select that Yosys writes for the estimator-state quarter merge, so the mutant build of this module fails the unmutated bench"
-
-# -----------------------------------------------------------------------------
-# Structure
-# -----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["cmd_data"]
-reason = "payload bits that no engine command uses and the reserved bits [50:48] of the command word are not read"
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the engine has no clock gate, so its test-mode port is kept only for a port list like the clusters'"
