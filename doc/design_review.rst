@@ -262,8 +262,10 @@ check has not run.
        21,738, is still in its slots. Records come for blocks 0 and 1, and
        never for block 2, whose words overwrote half 0.
      - low
-     - None: the plan (section 3.3) counts the event as an overrun and leaves
-       the fate of the overwriting block open. Software must take a rising
-       overrun count as the loss of the blocks around it.
+     - A complete block waits in its half until its first slot, also when
+       it completes into a half still in its slots, and the lanes take the
+       waiting blocks oldest first. Block 2 is processed after block 1, and
+       block 0 alone is lost, as the plan (section 3.3) states for every
+       overrun.
      - Bench run ``overruns`` checks the counts, and waits out both readings
        of the lost block. The case itself ran outside the bench.

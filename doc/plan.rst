@@ -118,12 +118,27 @@ Cluster and engine count block starts on their own ``smp_block_start``.
 3.3 Overrun
 -----------
 
-Block ``n`` is written into buffer half ``n mod 2``. If the first word of
-block ``n+2`` arrives while block ``n`` is still being processed, the samples
-of block ``n`` can be overwritten. The cluster counts each such event in its
-overrun counter. It does not repair the block. A block whose words overwrite
-a half while that half's block is in its slots may itself go unprocessed,
-so a rising overrun count marks the blocks around it as lost.
+Block ``n`` is written into buffer half ``n mod 2``. A complete block waits
+in its half until the lanes start its first slot, and the lanes take the
+waiting blocks oldest first. An overrun is the arrival of the first word of
+block ``n+2`` while block ``n`` still waits or is in its slots, or of a word
+that finds the sample buffer's write queue full. The cluster counts each
+overrun in its overrun counter and repairs nothing.
+
+An overrun at the first word of block ``n+2`` loses block ``n``. A waiting
+block ``n`` is dropped without records, and a block ``n`` in its slots gives
+records formed partly from the samples of block ``n+2``. A word that finds the
+queue full is dropped, so its block is processed with a stale word, or never
+if the word was its last. No other block is lost. Every other complete block
+is processed once, in block order and with its own samples.
+
+The blocks that waited through an overrun are processed in turn, so the lanes
+can lag the input afterwards. Each block takes at least the rate margin of
+section 3.1 off the lag (1,984 cycles at the nominal rate). While the lag is
+larger than that margin, the first word of block ``n+2`` still finds block
+``n`` in its slots, and further overruns are counted. A pause of 30,912 cycles
+in the input (three blocks of slots) always brings the lanes back in step, so
+that every later block starts as soon as it is complete.
 
 3.4 Reset sweep
 ---------------

@@ -214,24 +214,55 @@ module rc_sample_buffer (
   // --------------------------------------------------------------------------
   // Half status and overrun count
   // --------------------------------------------------------------------------
-  logic overrun_event;
+  // A half waits from its block's completion until the lanes start its first
+  // slot, and is busy from then until its release. A block that completes
+  // into the busy half waits behind it. The first word of a block drops a
+  // block still waiting in its half, because it overwrites that block.
+  logic [1:0]  half_waiting;
+  logic        half_busy;
+  logic        newest_half;
+  logic        half_taken;
+  logic        block_opening;
+  logic        overrun_event;
+
+  assign half_taken    = slot_start && !half_busy;
+  assign block_opening = entry_push && word_start;
 
   assign overrun_event = (entry_push && queue_full)
-                      || (entry_push && word_start && half_full[blocks_started[0]]);
+                      || (block_opening && half_waiting[blocks_started[0]])
+                      || (block_opening && half_busy && (slot_half == blocks_started[0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half_full <= '0;
+      half_waiting <= '0;
+      half_busy    <= 1'b0;
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (block_complete && (queue_half[0] == 1'(h))) begin
-          half_full[h] <= 1'b1;
-        end else if (half_release && (slot_half == 1'(h))) begin
-          half_full[h] <= 1'b0;
+          half_waiting[h] <= 1'b1;
+        end else if (block_opening && (blocks_started[0] == 1'(h))) begin
+          half_waiting[h] <= 1'b0;
+        end else if (half_taken && (slot_half == 1'(h))) begin
+          half_waiting[h] <= 1'b0;
         end
+      end
+      if (half_taken) begin
+        half_busy <= 1'b1;
+      end else if (half_release) begin
+        half_busy <= 1'b0;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (block_complete) begin
+      newest_half <= queue_half[0];
+    end
+  end
+
+  // Only the older of two waiting blocks is offered, so blocks start in order.
+  assign half_full[0] = half_waiting[0] && !(half_waiting[1] && !newest_half);
+  assign half_full[1] = half_waiting[1] && !(half_waiting[0] && newest_half);
 
   always_ff @(posedge clk) begin
     if (block_complete) begin

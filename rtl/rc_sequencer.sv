@@ -108,6 +108,10 @@ module rc_sequencer
   logic        read_hold;
   logic [8:0]  slot_cycle;
   logic        slot_period_over;
+  logic        block_ready;
+
+  // The sample buffer offers at most one half, the one with the older block.
+  assign block_ready = half_full[0] || half_full[1];
 
   assign read_hold = (state == READ) && (step == 7'd0)
                   && update_busy && (update_slot == slot);
@@ -154,9 +158,10 @@ module rc_sequencer
         IDLE: begin
           step <= '0;
           slot <= '0;
-          if (half_full[slot_half]) begin
-            state    <= READ;
-            lane_run <= 1'b1;
+          if (block_ready) begin
+            state     <= READ;
+            lane_run  <= 1'b1;
+            slot_half <= half_full[1];
           end
         end
 
@@ -187,8 +192,7 @@ module rc_sequencer
           if (step == 7'(LANES - 1)) begin
             state <= WAIT;
             if (slot == 5'd31) begin
-              lane_run  <= 1'b0;
-              slot_half <= !slot_half;
+              lane_run <= 1'b0;
             end
           end
         end
@@ -209,8 +213,8 @@ module rc_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && half_full[slot_half]) begin
-      load_block <= half_index[slot_half];
+    if ((state == IDLE) && block_ready) begin
+      load_block <= half_index[half_full[1]];
     end
   end
 
@@ -226,7 +230,7 @@ module rc_sequencer
       previous_valid <= 1'b0;
       previous_slot  <= '0;
     end else begin
-      if ((state == IDLE) && half_full[slot_half]) begin
+      if ((state == IDLE) && block_ready) begin
         current_valid <= 1'b1;
         current_slot  <= '0;
       end else if ((state == COMPUTE) && slot_end) begin
