@@ -262,10 +262,12 @@ check has not run.
        21,738, is still in its slots. Records come for blocks 0 and 1, and
        never for block 2, whose words overwrote half 0.
      - low
-     - A complete block waits in its half until its first slot, also when
-       it completes into a half still in its slots, and the lanes take the
-       waiting blocks oldest first. Block 2 is processed after block 1, and
-       block 0 alone is lost, as the plan (section 3.3) states for every
-       overrun.
+     - A complete block waits in its half until its first slot, and an
+       overrun at the first word of a block drops every block that waits,
+       so the lanes take the new block next and are back in step. Block 1
+       is dropped, the later slots of block 0 read block 2's samples, and
+       block 2 is processed. One overrun is counted, and blocks that follow
+       at the spacing of one block of slots or more count none, as the plan
+       (section 3.3) states.
      - Bench run ``overruns`` checks the counts, and waits out both readings
        of the lost block. The case itself ran outside the bench.

@@ -120,25 +120,37 @@ Cluster and engine count block starts on their own ``smp_block_start``.
 
 Block ``n`` is written into buffer half ``n mod 2``. A complete block waits
 in its half until the lanes start its first slot, and the lanes take the
-waiting blocks oldest first. An overrun is the arrival of the first word of
-block ``n+2`` while block ``n`` still waits or is in its slots, or of a word
-that finds the sample buffer's write queue full. The cluster counts each
-overrun in its overrun counter and repairs nothing.
+waiting blocks oldest first. The slots of a block end when slot 31 has read
+its last samples, 10,179 cycles after its first slot starts.
 
-An overrun at the first word of block ``n+2`` loses block ``n``. A waiting
-block ``n`` is dropped without records, and a block ``n`` in its slots gives
-records formed partly from the samples of block ``n+2``. A word that finds the
-queue full is dropped, so its block is processed with a stale word, or never
-if the word was its last. No other block is lost. Every other complete block
-is processed once, in block order and with its own samples.
+The overrun counter of a cluster counts two events. One is the arrival of
+the first word of block ``n+2`` while block ``n`` waits, or while the lanes
+are still in the slots of block ``n`` or of an earlier block. The other is a
+word that finds the sample buffer's write queue full. Each word counts once,
+whatever it drops and also when both events meet in it. The cluster repairs
+nothing.
 
-The blocks that waited through an overrun are processed in turn, so the lanes
-can lag the input afterwards. Each block takes at least the rate margin of
-section 3.1 off the lag (1,984 cycles at the nominal rate). While the lag is
-larger than that margin, the first word of block ``n+2`` still finds block
-``n`` in its slots, and further overruns are counted. A pause of 30,912 cycles
-in the input (three blocks of slots) always brings the lanes back in step, so
-that every later block starts as soon as it is complete.
+An overrun at the first word of block ``n+2`` loses blocks ``n`` and ``n+1``,
+those of them that an earlier overrun has not lost already. A lost block
+gives no records, except block ``n`` when it is in its slots. Its later slots
+then read the samples of block ``n+2``, so its records are formed partly from
+them. Block ``n`` is processed in the same way when the first word arrives in
+the few cycles between the sequencer's choice of block ``n`` and the start of
+its first slot. Block ``n+1`` is dropped also when its last word is still in
+the write queue at that first word. The lanes then take block ``n+2`` as soon
+as they are free and it is complete. No block waits behind it, so the lanes
+are back in step with the input.
+
+A word that finds the queue full is dropped, so its block is processed with a
+stale word, or never if the word was its last. No other block is lost. Every
+other complete block is processed once, in block order and with its own
+samples. When the first word of every block after block ``m`` comes at least
+10,304 cycles (one block of slots, section 3.1) after that of the block
+before it, no first word after that of block ``m`` is an overrun. For
+example, block 0 at one word in 192 cycles and blocks 1 and 2 at one word in
+7 count one overrun, at the first word of block 2. Blocks 0 and 1 are lost.
+Block 2 and every later block are processed when each later first word comes
+10,304 cycles or more after the one before.
 
 3.4 Reset sweep
 ---------------

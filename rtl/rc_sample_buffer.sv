@@ -216,40 +216,74 @@ module rc_sample_buffer (
   // --------------------------------------------------------------------------
   // A half waits from its block's completion until the lanes start its first
   // slot, and is busy from then until its release. A block that completes
-  // into the busy half waits behind it. The first word of a block drops a
-  // block still waiting in its half, because it overwrites that block.
+  // into the busy half waits behind it.
   logic [1:0]  half_waiting;
   logic        half_busy;
+  logic        slots_overwritten;
+  logic        drop_pending;
   logic        newest_half;
   logic        half_taken;
   logic        block_opening;
+  logic        opening_overrun;
   logic        overrun_event;
+  logic        complete_late;
+  logic        complete_kept;
 
   assign half_taken    = slot_start && !half_busy;
   assign block_opening = entry_push && word_start;
 
-  assign overrun_event = (entry_push && queue_full)
-                      || (block_opening && half_waiting[blocks_started[0]])
-                      || (block_opening && half_busy && (slot_half == blocks_started[0]));
+  // A first word overruns a block that waits or is in its slots in its own
+  // half. Once a first word has written over the half in its slots, the next
+  // one overruns that block too, because the lanes are a block further behind.
+  assign opening_overrun = block_opening
+                        && (half_waiting[blocks_started[0]]
+                            || (half_busy && ((slot_half == blocks_started[0]) || slots_overwritten)));
+
+  assign overrun_event = (entry_push && queue_full) || opening_overrun;
+
+  // Such an overrun drops every waiting block, so the lanes take the new
+  // block next. The block before it can complete a few cycles later from
+  // words still in the write queue, and is dropped then.
+  assign complete_late = block_complete && (queue_half[0] == blocks_started[0]);
+  assign complete_kept = block_complete && !(complete_late && drop_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half_waiting <= '0;
-      half_busy    <= 1'b0;
+      half_waiting      <= '0;
+      half_busy         <= 1'b0;
+      slots_overwritten <= 1'b0;
+      drop_pending      <= 1'b0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (block_complete && (queue_half[0] == 1'(h))) begin
-          half_waiting[h] <= 1'b1;
-        end else if (block_opening && (blocks_started[0] == 1'(h))) begin
+        if (opening_overrun) begin
           half_waiting[h] <= 1'b0;
+        end else if (complete_kept && (queue_half[0] == 1'(h))) begin
+          half_waiting[h] <= 1'b1;
         end else if (half_taken && (slot_half == 1'(h))) begin
           half_waiting[h] <= 1'b0;
         end
       end
+
       if (half_taken) begin
         half_busy <= 1'b1;
       end else if (half_release) begin
         half_busy <= 1'b0;
+      end
+
+      // The sequencer chooses a half some cycles before its first slot
+      // starts. A first word in between drops that block, but the lanes still
+      // read it, written over.
+      if (half_taken) begin
+        slots_overwritten <= !half_waiting[slot_half]
+                          || (block_opening && (slot_half == blocks_started[0]));
+      end else if (block_opening && half_busy && (slot_half == blocks_started[0])) begin
+        slots_overwritten <= 1'b1;
+      end
+
+      if (opening_overrun) begin
+        drop_pending <= 1'b1;
+      end else if (block_opening) begin
+        drop_pending <= 1'b0;
       end
     end
   end
