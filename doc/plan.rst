@@ -120,12 +120,39 @@ Cluster and engine count block starts on their own ``smp_block_start``.
 3.3 Overrun
 -----------
 
-Block ``n`` is written into buffer half ``n mod 2``. If the first word of
-block ``n+2`` arrives while block ``n`` is still being processed, the samples
-of block ``n`` can be overwritten. The cluster counts each such event in its
-overrun counter. It does not repair the block. A block whose words overwrite
-a half while that half's block is in its slots may itself go unprocessed,
-so a rising overrun count marks the blocks around it as lost.
+Block ``n`` is written into buffer half ``n mod 2``. A complete block waits
+in its half until the lanes start its first slot, and the lanes take the
+waiting blocks oldest first. The slots of a block end when slot 31 has read
+its last samples, 10,179 cycles after its first slot starts.
+
+The overrun counter of a cluster counts two events. One is the arrival of
+the first word of block ``n+2`` while block ``n`` waits, or while the lanes
+are still in the slots of block ``n`` or of an earlier block. The other is a
+word that finds the sample buffer's write queue full. Each word counts once,
+whatever it drops and also when both events meet in it. The cluster repairs
+nothing.
+
+An overrun at the first word of block ``n+2`` loses blocks ``n`` and ``n+1``,
+those of them that an earlier overrun has not lost already. A lost block
+gives no records, except block ``n`` when it is in its slots. Its later slots
+then read the samples of block ``n+2``, so its records are formed partly from
+them. Block ``n`` is processed in the same way when the first word arrives in
+the few cycles between the sequencer's choice of block ``n`` and the start of
+its first slot. Block ``n+1`` is dropped also when its last word is still in
+the write queue at that first word. The lanes then take block ``n+2`` as soon
+as they are free and it is complete. No block waits behind it, so the lanes
+are back in step with the input.
+
+A word that finds the queue full is dropped, so its block is processed with a
+stale word, or never if the word was its last. No other block is lost. Every
+other complete block is processed once, in block order and with its own
+samples. When the first word of every block after block ``m`` comes at least
+10,304 cycles (one block of slots, section 3.1) after that of the block
+before it, no first word after that of block ``m`` is an overrun. For
+example, block 0 at one word in 192 cycles and blocks 1 and 2 at one word in
+7 count one overrun, at the first word of block 2. Blocks 0 and 1 are lost.
+Block 2 and every later block are processed when each later first word comes
+10,304 cycles or more after the one before.
 
 3.4 Reset sweep
 ---------------
