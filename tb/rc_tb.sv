@@ -1488,15 +1488,16 @@ module rc_tb;
     drops_allowed = 1'b1;
     setup_group(group, 12'd1, 2);
 
-    // Sixteen channels in other lanes dump first in blocks 2 and 3, while the
-    // link is stalled. A record then waits in the front slot for an estimator
-    // context while the queue slot it came from takes a record of a later
-    // block and another signal type.
+    // Sixteen channels in other lanes dump first in blocks 2 and 3, the one in
+    // slot 0 already in block 1, while the link is stalled. Channel 510's
+    // record of block 1 then waits in the front slot for an estimator context
+    // while the queue slot it came from takes the fourth record of block 2,
+    // which has another signal type.
     for (int k = 0; k < 16; k++) begin
       crowd.push_back(128 * (k % 4) + 32 * (1 + k / 4 % 3) + 2 * k);
       settings = random_config(crowd[k], seed);
-      settings.signal_type = 2'((k / 2) % 2);
-      settings.length      = 12'(3 + k % 2);
+      settings.signal_type = 2'((k / 4) % 2);
+      settings.length      = (k == 0) ? 12'd2 : 12'(3 + k % 2);
       setup_channel(crowd[k], settings);
     end
     write_shape(4'b0011);
