@@ -41,6 +41,14 @@ cycle in which valid is 1, and the source may set valid in cycle ``t`` only
 if ready was 1 in cycle ``t-2``. While the core is in reset, every ready and
 valid that the top drives is 0.
 
+``chip_req_ready`` may stay low for any time. Each cluster keeps up to 4
+requests of each of its channels that have not yet left it, and the top holds
+up to 4 more of each cluster. The requests of one channel leave in the order
+in which the channel made them, each once, and requests of different channels
+leave in any order. A request made while 4 requests of its channel wait in its
+cluster is lost, and its half stays pending (plan, section 4.4). A SETUP
+discards the requests of its channel that have not yet left the cluster.
+
 1.3 Register ring
 -----------------
 

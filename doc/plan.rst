@@ -296,6 +296,22 @@ that value differs between samples 0 and 511 of the slot, the trailing tap has
 left the half it started in, and the refill unit requests that half and sets
 its pending flag.
 
+Request lists. The refill unit keeps each channel's requests that have not
+yet left the cluster, up to 4, and sends them in the order the channel made
+them, each once. The lists of the 128 channels pass one window in turn, once
+in 128 cycles. There a list takes the channel's newest request and, if the
+top's queue has room, sends its oldest. A request that finds no older one
+waiting and room in the top's queue therefore leaves within 130 cycles, and
+requests of different channels leave in any order. At the highest code rate a
+channel makes one request a block, so ``chip_req_ready`` can stay low for 4
+blocks without a loss. A request that finds 4 requests of its channel waiting
+is lost. Its pending flag stays set, so the chip-underrun flag of the
+channel's records shows the loss until a CHIPS or SETUP command clears the
+flag. A SETUP discards the requests of its channel that are still in the
+cluster, as it clears the flags that they stand for, because the refill source
+would take them after it gave the channel a new satellite and answer them with
+the new satellite's chips. A core reset empties every list.
+
 Chip fill. Fills, commands and register accesses reach the banks through one
 update engine, one at a time, and a waiting fill goes ahead of the others. A
 fill is written into its half only if that half is pending for its channel

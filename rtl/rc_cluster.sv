@@ -145,6 +145,7 @@ module rc_cluster
   logic                        pending_clear;
   logic [6:0]                  pending_clear_channel;
   logic                        pending_clear_half;
+  logic                        refill_discard;
 
   logic                        update_request;
   logic [2:0]                  update_bank;
@@ -207,6 +208,7 @@ module rc_cluster
     .pending_clear          (pending_clear),
     .pending_clear_channel  (pending_clear_channel),
     .pending_clear_half     (pending_clear_half),
+    .refill_discard         (refill_discard),
     .update_request         (update_request),
     .update_bank            (update_bank),
     .update_write           (update_write),
@@ -345,6 +347,7 @@ module rc_cluster
     .pending_clear          (pending_clear),
     .pending_clear_channel  (pending_clear_channel),
     .pending_clear_half     (pending_clear_half),
+    .request_discard        (refill_discard),
     .pending_channel        (pending_channel),
     .pending_flags          (pending_flags),
     .fill_pending           (fill_pending),

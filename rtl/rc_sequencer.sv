@@ -42,6 +42,7 @@ module rc_sequencer
   output logic                          pending_clear,
   output logic [6:0]                    pending_clear_channel,
   output logic                          pending_clear_half,
+  output logic                          refill_discard,
 
   // bank update engine
   input  logic                          update_request,
@@ -410,13 +411,16 @@ module rc_sequencer
   end
 
   // SETUP clears half A with its first accumulator write and half B with its
-  // second.
+  // second, and the first also discards the channel's waiting requests.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_clear <= 1'b0;
+      pending_clear  <= 1'b0;
+      refill_discard <= 1'b0;
     end else begin
-      pending_clear <= update_grant && update_write && update_clear
-                    && ((update_bank == 3'(BANK_CHIP)) || (update_bank == 3'(BANK_ACC)));
+      pending_clear  <= update_grant && update_write && update_clear
+                     && ((update_bank == 3'(BANK_CHIP)) || (update_bank == 3'(BANK_ACC)));
+      refill_discard <= update_grant && update_write && update_clear
+                     && (update_bank == 3'(BANK_ACC)) && !update_acc_word;
     end
   end
 
