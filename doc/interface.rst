@@ -41,13 +41,15 @@ cycle in which valid is 1, and the source may set valid in cycle ``t`` only
 if ready was 1 in cycle ``t-2``. While the core is in reset, every ready and
 valid that the top drives is 0.
 
-``chip_req_ready`` may stay low for any time. Each cluster keeps up to 4
-requests of each of its channels that have not yet left it, and the top holds
-up to 4 more of each cluster. The requests of one channel leave in the order
-in which the channel made them, each once, and requests of different channels
-leave in any order. A request made while 4 requests of its channel wait in its
-cluster is lost, and its half stays pending (plan, section 4.4). A SETUP
-discards the requests of its channel that have not yet left the cluster.
+``chip_req_ready`` may stay low for any time. A channel can have 3 refill
+requests outstanding, from their write-back until their fills are written,
+and its cluster keeps those that have not yet left it. The top holds up to 4
+requests of each cluster. The requests of one channel leave in the order in
+which the channel made them, each once, and requests of different channels
+leave in any order. A request made while 3 of its channel are outstanding is
+lost, and the channel's records then carry the chip-underrun flag until a
+SETUP of the channel (plan, section 4.4). A SETUP discards the requests of
+its channel that have not yet left the cluster.
 
 1.3 Register ring
 -----------------
@@ -149,8 +151,9 @@ Effects in the cluster:
   next integration.
 * SETUP writes the signal type and enable, writes the integration length,
   and clears the block count and flags, so the channel's next slot starts a
-  new integration. It also clears both refill-pending flags of the channel.
-* CHIPS writes one half of the chip window and clears its pending flag.
+  new integration. It also ends the channel's outstanding refill requests.
+* CHIPS writes one half of the chip window. It answers the channel's oldest
+  outstanding refill request if that request is for the same half.
 
 Effects in the engine:
 
@@ -234,10 +237,12 @@ is a read followed by a write. The table below gives each case.
      - the lane uses the chips in the window, and the record's underrun flag is set
    * - refill for a channel in use
      - written at once, and the lane keeps the window it read at swap-in
-   * - chip fill for a half that is not pending when the cluster applies it (never requested, or cleared since the request by a fill or CHIPS of that half, a SETUP of the channel or a core reset)
+   * - chip fill that does not answer the channel's oldest outstanding request when the cluster applies it (no request outstanding, the oldest is for the other half, or the channel has lost a request)
      - dropped, with no change to the chip bank, the flags, the counters or the records. It frees its place as a written fill does, so ``chip_fill_ready`` is not held back
+   * - CHIPS that answers a request that has not yet left the cluster
+     - the request still leaves, and its fill is dropped
    * - SETUP and CHIPS for both halves while a fill of the channel is still on its way
-     - a fill that reaches the cluster before the SETUP is written and then overwritten, and one after it is dropped, so the window holds the CHIPS data either way unless the channel has requested that half again in between
+     - a fill that the cluster applies before the CHIPS of its half is overwritten by it, and a later one is dropped, so the window holds the CHIPS data either way unless the channel has requested that half again in between
    * - dump buffer full at a dump
      - the record is dropped and counted, and the lane's next record has bit 487 set
    * - accumulator overflow
@@ -254,8 +259,8 @@ is a read followed by a write. The table below gives each case.
      - the cluster answers with the bank word as it stands; the engine holds
        a state read until the channel leaves use
    * - register write to the chip bank
-     - written as any bank word, and the refill-pending flags are left as
-       they are
+     - written as any bank word, and the channel's outstanding refill
+       requests are left as they are
    * - ring reset during a handshake
      - the core side finishes or drops the access whole, and its late acknowledge is ignored
 

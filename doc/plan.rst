@@ -155,9 +155,9 @@ lane            carrier NCO and wipe-off, code NCO, replicas for six taps,
                 24 accumulators
 dump buffer     holds one record for each lane and sends each record as 5
                 beats of 128 bits
-refill unit     holds two refill-pending flags for each channel, sends
-                refill requests, and writes each fill into the chip bank
-                or drops it
+refill unit     counts each channel's outstanding refill requests, keeps
+                and sends those not yet sent, and writes each fill into
+                the chip bank or drops it
 command node    takes commands and register accesses for the cluster
 ==============  ==========================================================
 
@@ -293,43 +293,79 @@ no write-back, no refill request and no record.
 Refill request. Let ``M`` be the largest of the current narrow, wide and
 reflected offsets. The trailing tap lies at ``Phi_n - M*2^26``. If bit 37 of
 that value differs between samples 0 and 511 of the slot, the trailing tap has
-left the half it started in, and the refill unit requests that half and sets
-its pending flag.
+left the half it started in, and the refill unit requests that half.
 
-Request lists. The refill unit keeps each channel's requests that have not
-yet left the cluster, up to 4, and sends them in the order the channel made
-them, each once. The lists of the 128 channels pass one window in turn, once
-in 128 cycles. There a list takes the channel's newest request and, if the
-top's queue has room, sends its oldest. A request that finds no older one
-waiting and room in the top's queue therefore leaves within 130 cycles, and
-requests of different channels leave in any order. At the highest code rate a
-channel makes one request a block, so ``chip_req_ready`` can stay low for 4
-blocks without a loss. A request that finds 4 requests of its channel waiting
-is lost. Its pending flag stays set, so the chip-underrun flag of the
-channel's records shows the loss until a CHIPS or SETUP command clears the
-flag. A SETUP discards the requests of its channel that are still in the
-cluster, as it clears the flags that they stand for, because the refill source
-would take them after it gave the channel a new satellite and answer them with
-the new satellite's chips. A core reset empties every list.
+Outstanding requests. For each channel the refill unit counts the requests
+that no written fill or CHIPS command has answered yet (``O``, 0 to 3), and
+holds the half of the oldest of them (``H``). A channel requests its halves in
+turn, so ``O`` and ``H`` give every outstanding half. The pending flag of a
+half is set when ``O`` is 2 or 3, when ``O`` is 1 and ``H`` is that half, and
+when the channel has lost a request. The table below gives the effect of each
+event on a channel's count.
+
+======================  =================================  =======================================
+Event                   Condition                          Effect
+======================  =================================  =======================================
+request for half ``h``  ``O`` = 0                          ``O`` = 1, ``H`` = ``h``
+request for half ``h``  ``O`` = 1 and ``h`` is not ``H``,  ``O`` + 1
+                        or ``O`` = 2 and ``h`` is ``H``
+request for half ``h``  ``O`` = 1 or 2, any other ``h``    ``O`` = 1, ``H`` = ``h``
+request for half ``h``  ``O`` = 3, or a lost request       the request is lost, and the channel
+                                                           has lost a request until a SETUP
+fill for half ``h``     ``O`` >= 1 and ``h`` is ``H``      written, ``O`` - 1, ``H`` toggles
+fill for half ``h``     any other case                     dropped
+CHIPS for half ``h``    ``O`` >= 1 and ``h`` is ``H``      chips written, ``O`` - 1, ``H`` toggles
+CHIPS for half ``h``    any other case                     chips written
+SETUP                   always                             ``O`` = 0, no lost request
+core reset              always                             ``O`` = 0 and no lost request in every
+                                                           channel
+register write to the   always                             no change
+chip bank
+======================  =================================  =======================================
+
+A request for the half of the newest outstanding one follows only a move of
+the window or of the trailing tap by a command or register write, and the
+count then starts again from it. A channel that has lost a request keeps both
+flags set and drops every fill, so its records carry the chip-underrun flag
+until a SETUP, because the refill source never took the lost request and
+would from then on answer the channel with chips 64 behind its window. A
+request is outstanding from its write-back until its fill is written, in the
+cluster, in the top's queue and at the refill source alike. At the highest
+code rate a channel makes one request a block, so ``chip_req_ready`` can
+stay low for 3 blocks without a loss. At the GPS L1C and Galileo E1 code rate
+(near 2^32 x 1.023/61.38) a channel makes one request in about 3.75 blocks,
+and ``chip_req_ready`` can stay low for about 11 blocks.
+
+Request lists. The refill unit keeps each channel's requests that are not
+lost and have not yet left the cluster, at most 3, and sends them in the
+order made, each once. The lists of the 128 channels pass one window in
+turn, once in 128 cycles. There a list takes the channel's newest request
+and, if the top's queue has room, sends its oldest. A request that finds no
+older one waiting and room in the top's queue therefore leaves within 132
+cycles of its write-back, and requests of different channels leave in any
+order. A request of the half of the newest waiting one replaces the waiting
+requests of its channel. A list that holds 3 requests takes no further one,
+which can happen only after a CHIPS answered a request that had not yet
+left, and the half of the request not taken stays pending until a CHIPS
+answers it. A request that a CHIPS answered still leaves, and its fill is
+dropped. A SETUP discards the channel's requests that are still in the
+cluster, because the refill source would take them after it gave the
+channel a new satellite and answer them with the new satellite's chips. A
+core reset empties every list.
 
 Chip fill. Fills, commands and register accesses reach the banks through one
-update engine, one at a time, and a waiting fill goes ahead of the others. A
-fill is written into its half only if that half is pending for its channel
-when the fill's turn comes, and the write clears the flag. Any other fill is
-dropped. A dropped fill changes no memory, flag, counter or record, and it
+update engine, one at a time, and a waiting fill goes ahead of the others.
+The engine waits during write-back and for 3 cycles after it, while the
+refill unit counts that write-back's requests. A fill is written into its
+half only if it answers the channel's oldest outstanding request when its
+turn comes. A dropped fill changes no memory, flag, counter or record, and it
 frees its place in the fill queue and returns its credit as a written fill
 does, so the fill link never stalls.
 
-The pending flag of a half is cleared by a written fill or a CHIPS command
-for that half, both flags of a channel by a SETUP command for it, and every
-flag by a core reset. A fill that answers a request made before any of these
-is therefore dropped, as is a fill for a half that was never requested. A
-register write to the chip bank leaves the flags as they are.
-
-The cluster cannot tell an old fill from a new one once the channel has
-requested the same half again. The chip's refill source must therefore answer
-the requests of each channel in order, and drop the requests that it took
-before it gave the channel a new satellite.
+The cluster takes a fill for the half of the channel's oldest outstanding
+request as the answer to that request. The chip's refill source must
+therefore answer the requests of each channel in order, and drop the
+requests that it took before it gave the channel a new satellite.
 
 4.5 Dump record
 ---------------

@@ -245,6 +245,7 @@ module rc_sequencer
   // Swap accesses of this cycle
   // --------------------------------------------------------------------------
   logic                    sweep_step;
+  logic                    write_step;
   logic                    read_shared;
   logic [1:0]              read_lane;
   logic                    write_shared;
@@ -258,6 +259,7 @@ module rc_sequencer
   logic [LANES-1:0]        swap_acc;
 
   assign sweep_step   = (state == SWEEP);
+  assign write_step   = (state == WRITEBACK);
   assign read_shared  = (state == READ) && (step >= 7'd1) && (step <= 7'(LANES));
   assign read_lane    = 2'(step - 7'd1);
   assign write_lane   = 2'(step);
@@ -285,10 +287,28 @@ module rc_sequencer
   logic [1:0]  update_lane;
   logic        update_bank_busy;
 
+  // Write-back makes the refill requests, and the refill unit writes each
+  // three cycles after its step. The update engine waits through write-back
+  // and three cycles more, so that no fill, CHIPS or SETUP reaches the
+  // refill unit while a request is on its way.
+  logic        refill_hold;
+  logic [2:0]  write_step_past;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_step_past <= '0;
+    end else begin
+      write_step_past <= {write_step_past[1:0], write_step};
+    end
+  end
+
+  assign refill_hold = write_step || (write_step_past != 3'd0);
+
   assign update_lane      = update_channel[6:5];
   assign update_bank_busy = (update_bank == 3'(BANK_ACC)) ? swap_acc[update_lane]
                                                       : swap_bank[update_bank[1:0]];
-  assign update_grant     = update_request && !update_bank_busy && !sweep_step;
+  assign update_grant     = update_request && !update_bank_busy && !sweep_step
+                         && !refill_hold;
 
   // --------------------------------------------------------------------------
   // Bank control registers
@@ -410,15 +430,15 @@ module rc_sequencer
     load_pending    <= pending_flags;
   end
 
-  // SETUP clears half A with its first accumulator write and half B with its
-  // second, and the first also discards the channel's waiting requests.
+  // A fill or CHIPS answers with its chip-bank write, and SETUP discards the
+  // channel's requests with its first accumulator write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_clear  <= 1'b0;
       refill_discard <= 1'b0;
     end else begin
       pending_clear  <= update_grant && update_write && update_clear
-                     && ((update_bank == 3'(BANK_CHIP)) || (update_bank == 3'(BANK_ACC)));
+                     && (update_bank == 3'(BANK_CHIP));
       refill_discard <= update_grant && update_write && update_clear
                      && (update_bank == 3'(BANK_ACC)) && !update_acc_word;
     end
@@ -426,15 +446,12 @@ module rc_sequencer
 
   always_ff @(posedge clk) begin
     pending_clear_channel <= update_channel;
-    pending_clear_half    <= (update_bank == 3'(BANK_ACC)) ? update_acc_word : update_half;
+    pending_clear_half    <= update_half;
   end
 
   // --------------------------------------------------------------------------
   // Records and refill requests at write-back
   // --------------------------------------------------------------------------
-  logic write_step;
-
-  assign write_step = (state == WRITEBACK);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
