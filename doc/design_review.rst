@@ -255,8 +255,8 @@ check has not run.
      - The ring registers stand in the middle of the top segment of chain 15,
        with a lockup latch at each change of clock, and both hops are timed
        in ``shift`` (plan, section 8.5).
-     - Scan shift check (passes). Flat timing in ``shift`` passes in the
-       first revision.
+     - Scan shift check (passes). Flat timing in ``shift`` passes in both
+       revisions.
    * - T9
      - Channels 0 and 200 run with an integration of one block. Block 0
        arrives at one word in 164 cycles and blocks 1 and 2 at one word in 9.
@@ -271,5 +271,6 @@ check has not run.
        block 2 is processed. One overrun is counted, and blocks that follow
        at the spacing of one block of slots or more count none, as the plan
        (section 3.3) states.
-     - Bench run ``overruns`` checks the counts, and waits out both readings
-       of the lost block. The case itself ran outside the bench.
+     - Bench run ``overrun_recovery`` runs the case, then continuous input
+       at the least spacing, and checks every record and a single count.
+       Bench run ``overruns`` checks the counts of long bursts.

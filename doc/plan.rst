@@ -38,7 +38,7 @@ slot ``c[4:0]`` of that lane.
 The RTL was frozen at commit ``7d17cfa``, from which the outline of section
 7.1 was derived. A later change of the RTL needs a reason from a report, a
 review finding or a failing test, and is recorded with it. Two such changes
-followed. Gate-level simulation from random starts (run record 007) showed
+followed before release 1.0. Gate-level simulation from random starts (run record 007) showed
 RTL assertions firing before reset, so each module's assertions now wait
 until its reset has acted (commit ``a7df53a``). It changes no logic. Review
 finding T5 (design review record, section 2) showed that a late chip fill
@@ -47,6 +47,28 @@ refill-pending flags of its channel, and the cluster drops a fill for a half
 that is not pending (section 4.4). The cluster keeps its ports, and
 synthesis gives it 2 more flip-flops and 305 more cells (49,917 with the
 macros).
+
+Release 1.0 was followed by one change of the RTL for four faults that bench
+runs showed, each with its run (section 11.1). The refill unit dropped a
+request that found its 4-entry queue full, so a channel whose requests waited
+while ``chip_req_ready`` was low lost them and read stale chips until a CHIPS
+or SETUP (run ``request_hold``). It now counts each channel's outstanding
+requests and keeps their list per channel (section 4.4). A ring write that
+its owner performed just before a core reset was answered with error status
+(run ``ring_reset_write``). The top now records a performed write at each
+partition's ring output in registers that the core reset leaves alone, and
+the ring node answers from that record (section 2). After an overrun the
+lanes waited on a half that no block was filling, and a block that arrived
+at the legal rate was never started (run ``overrun_recovery``). The sample
+buffer now drops the two blocks that an overrun spoils and offers the
+sequencer the next complete block (section 3.3). A SETUP that met a ring
+access of the estimator state or the shape table in the engine cleared
+another channel's tap history (run ``setup_collision``). The engine's
+command and register node now chooses between the held packet and the
+command once a round, and its state and table merges are written as cases
+on the quarter and the half. No port changes. Synthesis gives the cluster
+51,967 cells with 12,726 flip-flops and the engine 29,384 cells with 7,247
+flip-flops (commits ``78b2d69``, ``2f811e1``, ``6cf298b`` and ``01bc3f9``).
 
 2. Clocks, resets and modes
 ===========================

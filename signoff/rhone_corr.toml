@@ -261,7 +261,7 @@ reason   = "the ring node's request and acknowledge toggles, the busy level and 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_tag", "u_ring_bridge.acknowledge_data", "u_ring_bridge.acknowledge_error", "u_ring_bridge.acknowledge_tag", "u_ring_bridge.write_performed"]
-reason = "the request's address, write data and tag, and the acknowledge's read data and status, are held while the far side samples them under its synchronized toggle"
+reason = "the request's address, write data and tag, and the acknowledge's read data and status, are held while the far side samples them under its synchronized toggle, and the performed-write record is settled three core cycles after a core reset and held until the request falls, while the ring node reads it under the synchronized reset flag"
 
 # -----------------------------------------------------------------------------
 # Bench
