@@ -78,11 +78,17 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Bench
 # -----------------------------------------------------------------------------
 # Runs of the top's bench that the design's own list leaves out: late chip
-# fills, and bursts of sample words that overrun every cluster. The files are
-# those of the design's bench.
+# fills, bursts of sample words that overrun every cluster, chip requests held
+# back by the link, and blocks at the legal rate after an overrun. The files
+# are those of the design's bench.
 [[extra_bench]]
 top      = "rc_tb"
-plusargs = ["+test=t5", "+test=overruns"]
+plusargs = [
+    "+test=t5",
+    "+test=overruns",
+    "+test=request_hold",
+    "+test=overrun_recovery",
+]
 files    = [
     "rtl/rc_chip_router.sv",
     "rtl/rc_combiner.sv",

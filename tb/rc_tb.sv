@@ -22,6 +22,10 @@ module rc_tb;
   localparam longint LATE_GUARD      = 160;
   localparam longint ENGINE_GUARD    = 256;
   localparam longint FILL_DELAY      = 400;
+  // Words reach the sample buffer a few cycles after the pins. Records of a
+  // block are out well within a block time after its last slot.
+  localparam longint WRITE_GUARD     = 16;
+  localparam longint RECORD_GUARD    = 3000;
   localparam longint NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // Outputs must be low once the reset has passed the top's two-stage
@@ -122,6 +126,8 @@ module rc_tb;
   // Bench state: knobs
   // --------------------------------------------------------------------------
   bit     drops_allowed;
+  bit     requests_may_wait;
+  longint underrun_free_block;
   int     meas_ready_mode;
   int     chip_ready_mode;
   int     sample_mode;
@@ -174,6 +180,8 @@ module rc_tb;
   expect_t        expected [512][$];
   lane_entry_t    lane_log [16][$];
   logic           requests_expected [512][$];
+  longint         requests_expected_block [512][$];
+  int             requests_matched [512];
   logic           requests_seen [512][$];
   longint         requests_seen_time [512][$];
   int             lane_drops [16];
@@ -191,6 +199,15 @@ module rc_tb;
   int             unknown_count;
   longint         records_kept;
   longint         records_by_block [longint];
+  longint         records_matched_by_block [longint];
+
+  // blocks written over a half in its slots, processed or not
+  longint         block_first [longint];
+  bit             block_overrun [longint];
+  bit             block_optional [longint];
+  int             optional_active [longint];
+  longint         optional_blocks [$];
+  lane_state_t    skip_state [512];
 
   // forwarded samples
   logic [63:0]    forward_words [$];
@@ -231,6 +248,8 @@ module rc_tb;
       engine_updates[c].delete();
       expected[c].delete();
       requests_expected[c].delete();
+      requests_expected_block[c].delete();
+      requests_matched[c] = 0;
       requests_seen[c].delete();
       requests_seen_time[c].delete();
       fill_hold[c] = 1'b0;
@@ -250,6 +269,12 @@ module rc_tb;
     unknown_count    = 0;
     records_kept     = 0;
     records_by_block.delete();
+    records_matched_by_block.delete();
+    block_first.delete();
+    block_overrun.delete();
+    block_optional.delete();
+    optional_active.delete();
+    optional_blocks.delete();
     fill_queue.delete();
     fill_held.delete();
     meas_have_beat0  = 1'b0;
@@ -340,13 +365,29 @@ module rc_tb;
   function automatic void match_requests(int channel);
     while (requests_expected[channel].size() > 0 && requests_seen[channel].size() > 0) begin
       if (requests_expected[channel][0] !== requests_seen[channel][0]) begin
-        fail($sformatf("channel %0d refill request for half %0d, expected half %0d",
-                       channel, requests_seen[channel][0], requests_expected[channel][0]));
+        fail($sformatf("channel %0d refill request %0d (block %0d) for half %0d, expected half %0d",
+                       channel, requests_matched[channel] + 1, requests_expected_block[channel][0],
+                       requests_seen[channel][0], requests_expected[channel][0]));
       end
       void'(requests_expected[channel].pop_front());
+      void'(requests_expected_block[channel].pop_front());
       void'(requests_seen[channel].pop_front());
       void'(requests_seen_time[channel].pop_front());
+      requests_matched[channel]++;
     end
+  endfunction
+
+  function automatic void expect_request(int channel, logic half, longint block);
+    if (verbose) $display("expect request channel %0d half %0d block %0d", channel, half, block);
+    requests_expected[channel].push_back(half);
+    requests_expected_block[channel].push_back(block);
+    match_requests(channel);
+  endfunction
+
+  function automatic string missing_request(int channel);
+    return $sformatf("channel %0d refill request %0d (block %0d, half %0d) never came", channel,
+                     requests_matched[channel] + 1, requests_expected_block[channel][0],
+                     requests_expected[channel][0]);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -363,6 +404,9 @@ module rc_tb;
     bit           duplicate;
     bit           any_dump;
     bit           all_dump;
+    bit           any_active;
+    int           sample_sets;
+    bit           mixed;
 
     // open earlier outcome
     for (int i = 0; i < expected[channel].size(); i++) begin
@@ -371,10 +415,10 @@ module rc_tb;
                        channel, block));
       end
     end
-    if (requests_expected[channel].size() > 0) begin
-      fail($sformatf("channel %0d: refill request for half %0d never came",
-                     channel, requests_expected[channel][0]));
+    if (requests_expected[channel].size() > 0 && !requests_may_wait) begin
+      fail(missing_request(channel));
       requests_expected[channel].delete();
+      requests_expected_block[channel].delete();
     end
     // stale refill requests
     while (requests_seen[channel].size() > 0 && requests_seen_time[channel][0] < slot_time - EARLY_GUARD) begin
@@ -402,47 +446,66 @@ module rc_tb;
     end
     for (int i = 0; i < count; i++) void'(cluster_updates[channel].pop_front());
 
-    // outcome for each split of the ambiguous updates
+    // state if the block goes unprocessed
+    if (block_optional.exists(block)) begin
+      skip_state[channel] = base;
+      foreach (ambiguous[i]) skip_state[channel] = apply_cluster(skip_state[channel], ambiguous[i]);
+    end
+
+    // A slot that starts after block+2 has written over its half may read
+    // those samples. A slot during that write reads a mix that the model does
+    // not give, so no run may have an enabled channel there.
+    sample_sets = 1;
+    if (block_ready.exists(block + 2) && block_ready[block + 2] + WRITE_GUARD < slot_time) sample_sets = 2;
+    mixed = sample_sets == 1 && block_first.exists(block + 2)
+            && block_first[block + 2] < slot_time + SLOT_CYCLES + WRITE_GUARD;
+
+    // outcome for each sample set and each split of the ambiguous updates
     entry.alternatives = 0;
     entry.block        = block;
     entry.slot_time    = slot_time;
     entry.record       = '0;
     entry.post         = '0;
     entry.request      = '0;
-    any_dump = 1'b0;
-    all_dump = 1'b1;
-    for (int k = 0; k <= ambiguous.size(); k++) begin
-      state = base;
-      for (int i = 0; i < k; i++) state = apply_cluster(state, ambiguous[i]);
-      result = lane_slot(state, block_samples[block % 8], 9'(channel), 7'(block));
-      state  = result.state;
-      for (int i = k; i < ambiguous.size(); i++) state = apply_cluster(state, ambiguous[i]);
-      duplicate = 1'b0;
-      for (int a = 0; a < entry.alternatives; a++) begin
-        if (entry.post[a] == state && entry.record[a] == result.record
-            && entry.request[a] == {result.refill, result.refill_half}) duplicate = 1'b1;
-      end
-      if (!duplicate) begin
-        if (entry.alternatives == 4) begin
-          fail("bench: more than four outcomes for one slot");
-        end else begin
-          entry.record[entry.alternatives]  = result.record;
-          entry.post[entry.alternatives]    = state;
-          entry.request[entry.alternatives] = {result.refill, result.refill_half};
-          entry.alternatives++;
-          any_dump = any_dump | result.dump;
-          all_dump = all_dump & result.dump;
+    any_dump   = 1'b0;
+    all_dump   = 1'b1;
+    any_active = 1'b0;
+    for (int set = 0; set < sample_sets; set++) begin
+      for (int k = 0; k <= ambiguous.size(); k++) begin
+        state = base;
+        for (int i = 0; i < k; i++) state = apply_cluster(state, ambiguous[i]);
+        result = lane_slot(state, block_samples[(block + 2 * set) % 8], 9'(channel), 7'(block));
+        state  = result.state;
+        for (int i = k; i < ambiguous.size(); i++) state = apply_cluster(state, ambiguous[i]);
+        any_active = any_active | result.active;
+        duplicate  = 1'b0;
+        for (int a = 0; a < entry.alternatives; a++) begin
+          if (entry.post[a] == state && entry.record[a] == result.record
+              && entry.request[a] == {result.refill, result.refill_half}) duplicate = 1'b1;
+        end
+        if (!duplicate) begin
+          if (entry.alternatives == 4) begin
+            fail("bench: more than four outcomes for one slot");
+          end else begin
+            entry.record[entry.alternatives]  = result.record;
+            entry.post[entry.alternatives]    = state;
+            entry.request[entry.alternatives] = {result.refill, result.refill_half};
+            entry.alternatives++;
+            any_dump = any_dump | result.dump;
+            all_dump = all_dump & result.dump;
+          end
         end
       end
     end
+    if (any_active && mixed) begin
+      fail($sformatf("bench: channel %0d slot of block %0d reads its half while block %0d writes it",
+                     channel, block, block + 2));
+    end
+    if (any_active && block_optional.exists(block)) optional_active[block]++;
 
     if (entry.alternatives == 1) begin
       lane_state[channel] = entry.post[0];
-      if (entry.request[0][1]) begin
-        if (verbose) $display("expect request channel %0d half %0d block %0d", channel, entry.request[0][0], block);
-        requests_expected[channel].push_back(entry.request[0][0]);
-        match_requests(channel);
-      end
+      if (entry.request[0][1]) expect_request(channel, entry.request[0][0], block);
       if (!any_dump) return;
     end else if (!all_dump) begin
       fail($sformatf("bench: ambiguous update for channel %0d in a slot without a record", channel));
@@ -453,12 +516,53 @@ module rc_tb;
     lane_log[channel / 32].push_back('{block * 32 + channel % 32, channel, 0, 1'b0});
   endfunction
 
+  // A block that wrote over a half in its slots may go unprocessed. Its
+  // records tell before the next block's slots, and without any its slots
+  // are taken back.
+  function automatic void decide_optional(longint current);
+    longint block;
+    int     lane;
+    while (optional_blocks.size() > 0 && optional_blocks[0] < current) begin
+      block = optional_blocks.pop_front();
+      if (optional_active[block] == 0) continue;
+      if (cycle < block_start[block] + BLOCK_CYCLES + RECORD_GUARD) begin
+        fail($sformatf("bench: block %0d judged before its records could come", block));
+      end
+      if (records_by_block.exists(block)) begin
+        $display("block %0d, written over a half in its slots, was processed", block);
+        continue;
+      end
+      $display("block %0d, written over a half in its slots, was not processed", block);
+      if (block_start[current] != block_ready[current] + 1) begin
+        fail($sformatf("bench: start of block %0d rests on whether block %0d was processed", current, block));
+      end
+      for (int c = 0; c < 512; c++) begin
+        lane_state[c] = skip_state[c];
+        for (int i = expected[c].size() - 1; i >= 0; i--) begin
+          if (expected[c][i].block == block) expected[c].delete(i);
+        end
+        for (int i = requests_expected[c].size() - 1; i >= 0; i--) begin
+          if (requests_expected_block[c][i] == block) begin
+            requests_expected[c].delete(i);
+            requests_expected_block[c].delete(i);
+          end
+        end
+      end
+      for (lane = 0; lane < 16; lane++) begin
+        for (int i = lane_log[lane].size() - 1; i >= 0; i--) begin
+          if (lane_log[lane][i].lane_order / 32 == block) lane_log[lane].delete(i);
+        end
+      end
+    end
+  endfunction
+
   // slots in schedule order
   function automatic void model_tick();
     longint slot_time;
     if (schedule_blocks.size() == 0) return;
     slot_time = block_start[schedule_blocks[0]] + SLOT_CYCLES * schedule_slot;
     if (cycle < slot_time + LATE_GUARD) return;
+    if (schedule_slot == 0) decide_optional(schedule_blocks[0]);
     for (int lane = 0; lane < 16; lane++) begin
       compute_slot(lane * 32 + schedule_slot, schedule_blocks[0], slot_time);
     end
@@ -499,11 +603,19 @@ module rc_tb;
     index = int'(word_count % 64);
     block_samples[block % 8][64*index +: 64] = word;
     if (index == 0) begin
-      if (block >= 2 && when < block_start[block - 2] + BLOCK_CYCLES) overrun_count++;
+      block_first[block] = when;
+      if (block >= 2 && when < block_start[block - 2] + BLOCK_CYCLES) begin
+        overrun_count++;
+        block_overrun[block] = 1'b1;
+      end
     end
     if (verbose && index == 63) $display("block %0d last word cycle %0d", block, when);
     if (index == 63) begin
       if (block >= 2) drop_overwritten(block - 2, when);
+      if (block_overrun.exists(block) && block_start[block - 2] <= when) begin
+        block_optional[block] = 1'b1;
+        optional_blocks.push_back(block);
+      end
       block_ready[block] = when;
       block_start[block] = (when + 1 > last_block_start + BLOCK_CYCLES) ? when + 1
                                                                      : last_block_start + BLOCK_CYCLES;
@@ -589,7 +701,7 @@ module rc_tb;
           for (int i = 0; i < definite + k; i++) void'(engine_updates[channel].pop_front());
           if (entry.alternatives > 1) begin
             lane_state[channel] = entry.post[a];
-            if (entry.request[a][1]) requests_expected[channel].push_back(entry.request[a][0]);
+            if (entry.request[a][1]) expect_request(channel, entry.request[a][0], entry.block);
             match_requests(channel);
           end
         end
@@ -603,9 +715,17 @@ module rc_tb;
       for (int i = 0; i < definite; i++) void'(engine_updates[channel].pop_front());
       if (entry.alternatives > 1) begin
         lane_state[channel] = entry.post[0];
-        if (entry.request[0][1]) requests_expected[channel].push_back(entry.request[0][0]);
+        if (entry.request[0][1]) expect_request(channel, entry.request[0][0], entry.block);
         match_requests(channel);
       end
+    end
+    if (found) begin
+      if (records_matched_by_block.exists(entry.block)) records_matched_by_block[entry.block]++;
+      else records_matched_by_block[entry.block] = 1;
+    end
+    if (entry.block >= underrun_free_block && meas[31] === 1'b1) begin
+      fail($sformatf("channel %0d block %0d: chip underrun set in a block after the fills of its held requests",
+                     channel, entry.block));
     end
     mark_lane(channel, entry.block, 1, meas[32]);
     records_kept++;
@@ -753,6 +873,7 @@ module rc_tb;
     end
     case (chip_ready_mode)
       0:       chip_req_ready <= 1'b1;
+      2:       chip_req_ready <= 1'b0;
       default: begin
         noise = mix(64'(cycle) * 3 ^ 64'(seed));
         chip_req_ready <= noise[2:0] > 3'd2;
@@ -2023,6 +2144,163 @@ module rc_tb;
     register_check(16'hE002);
   endtask
 
+  // Channels leave a half in every slot while the chip request link is held:
+  // six over the four lanes of cluster 0, seventeen over those of cluster 1,
+  // four in one lane of cluster 2 and all of cluster 3. Each channel makes one
+  // request a block.
+  localparam int     HOLD_BLOCKS  = 4;
+  localparam int     HOLD_SPACING = 170;
+  localparam longint HOLD_RELEASE = 11_000;
+  localparam longint HOLD_ANSWER  = 2_000;
+
+  function automatic int requests_waiting();
+    int count;
+    count = 0;
+    for (int c = 0; c < 512; c++) count += requests_expected[c].size();
+    return count;
+  endfunction
+
+  task automatic run_request_hold();
+    int              group [$];
+    int              made [512];
+    int              lost [512];
+    int              made_in_cluster [4];
+    int              out_in_cluster [4];
+    int              channel;
+    longint          released;
+    longint          matched;
+    channel_config_t settings;
+    chip_ready_mode = 2;
+
+    group = '{0, 20, 40, 60, 80, 100};
+    for (int k = 0; k < 17; k++) group.push_back(128 + 7 * k);
+    for (int k = 0; k < 4; k++) group.push_back(256 + 35 + 8 * k);
+    for (int k = 0; k < 128; k++) group.push_back(384 + k);
+    for (int k = 0; k < 4; k++) begin
+      made_in_cluster[k] = 0;
+      out_in_cluster[k]  = 0;
+    end
+
+    // A code rate a little above 2^28 moves the window 32 chips a block.
+    foreach (group[i]) begin
+      settings = random_config(group[i], seed);
+      settings.code_rate   = 32'h1000_0000 + 32'(97 * group[i]);
+      settings.signal_type = 2'd0;
+      setup_channel(group[i], settings);
+    end
+    write_shape(4'b0001);
+    wait_commands();
+
+    // blocks with the link held
+    requests_may_wait = 1'b1;
+    feed_words(HOLD_BLOCKS * 64, HOLD_SPACING);
+    wait_until(block_ready[longint'(HOLD_BLOCKS) - 1] + HOLD_RELEASE);
+    foreach (group[i]) begin
+      channel        = group[i];
+      made[channel]  = requests_expected[channel].size();
+      made_in_cluster[channel / 128] += made[channel];
+      if (made[channel] != HOLD_BLOCKS) begin
+        fail($sformatf("bench: channel %0d made %0d refill requests in the held blocks, expected %0d",
+                       channel, made[channel], HOLD_BLOCKS));
+      end
+    end
+
+    // every held request out once the link is ready
+    chip_ready_mode = 0;
+    released        = cycle;
+    while (cycle < released + HOLD_ANSWER && requests_waiting() > 0) @(posedge clk_core);
+    foreach (group[i]) begin
+      channel       = group[i];
+      lost[channel] = requests_expected[channel].size();
+      out_in_cluster[channel / 128] += made[channel] - lost[channel];
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (out_in_cluster[k] != made_in_cluster[k]) begin
+        fail($sformatf("cluster %0d: %0d of %0d refill requests made while chip_req_ready was low came out",
+                       k, out_in_cluster[k], made_in_cluster[k]));
+      end
+    end
+    foreach (group[i]) begin
+      channel = group[i];
+      if (lost[channel] > 0) begin
+        fail($sformatf("%s: %0d of the channel's %0d requests made while chip_req_ready was low came out",
+                       missing_request(channel), made[channel] - lost[channel], made[channel]));
+        requests_expected[channel].delete();
+        requests_expected_block[channel].delete();
+        requests_matched[channel] += lost[channel];
+      end
+    end
+    requests_may_wait = 1'b0;
+
+    // A written fill clears its half and the later fill of that half is
+    // dropped, so once every fill has landed no half is pending.
+    while (fill_queue.size() > 0) @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
+    foreach (group[i]) begin
+      if (lost[group[i]] == 0 && settled_lane(group[i]).pending != 2'b00) begin
+        fail($sformatf("bench: channel %0d still pending after its fills", group[i]));
+      end
+    end
+
+    // a block after the fills
+    underrun_free_block = longint'(HOLD_BLOCKS);
+    feed_words(64, HOLD_SPACING);
+    drain();
+    matched = records_matched_by_block.exists(underrun_free_block) ? records_matched_by_block[underrun_free_block] : 0;
+    if (matched != longint'(group.size())) begin
+      fail($sformatf("block %0d after the fills: %0d of %0d records matched", HOLD_BLOCKS, matched, group.size()));
+    end
+  endtask
+
+  // Blocks 1 and 2 come at one word in 7 cycles, so block 2 writes over half
+  // 0 while block 0 is in its slots, one overrun. After four block times
+  // without a word, blocks 3 to 5 come at the legal rate.
+  localparam int     RECOVERY_SLOW  = 192;
+  localparam int     RECOVERY_FAST  = 7;
+  localparam int     RECOVERY_LEGAL = 161;
+  localparam longint RECOVERY_GAP   = 49_152;
+  localparam longint RECOVERY_LAST  = 5;
+
+  task automatic run_overrun_recovery();
+    int           group [$];
+    int           tag;
+    longint       matched;
+    bit           answered;
+    ring_answer_t answer;
+    group = '{0, 31, 64, 200, 300, 511};
+    setup_group(group, 12'd1, 1);
+    write_shape(4'b0001);
+    wait_commands();
+    feed_words(64, RECOVERY_SLOW);
+    feed_words(2 * 64, RECOVERY_FAST);
+    wait_until(block_ready[2] + RECOVERY_GAP);
+    feed_words(int'(RECOVERY_LAST - 2) * 64, RECOVERY_LEGAL);
+    drain();
+
+    // Block 0 may read block 2's samples in the slots after the overwrite,
+    // and block 2 may go unprocessed. Every other block comes whole.
+    for (longint block = 0; block <= RECOVERY_LAST; block++) begin
+      matched = records_matched_by_block.exists(block) ? records_matched_by_block[block] : 0;
+      if (block == 2 && matched == 0) continue;
+      if (matched != longint'(group.size())) begin
+        fail($sformatf("block %0d%s: %0d of %0d records came out in order, labelled %0d and formed from its samples",
+                       block, (block > 2) ? ", at the legal rate after the overrun" : "",
+                       matched, group.size(), block));
+      end
+    end
+
+    if (overrun_count != 1) fail($sformatf("bench: %0d overruns in the model, expected 1", overrun_count));
+    for (int k = 0; k < 4; k++) begin
+      ring_start(1'b0, {3'(k), 13'h1004}, 32'h0, tag);
+      ring_wait(tag, 400, answer, answered);
+      if (!answered) begin
+        fail($sformatf("no ring answer to the overrun counter of cluster %0d", k));
+      end else if (answer.header[25] !== 1'b0 || answer.data !== 32'd1) begin
+        fail($sformatf("cluster %0d overrun counter reads %0d after one overrun, expected 1", k, answer.data));
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -2034,6 +2312,8 @@ module rc_tb;
     ring_cycle          = 0;
     seed                = 7;
     drops_allowed       = 1'b0;
+    requests_may_wait   = 1'b0;
+    underrun_free_block = NEVER;
     meas_ready_mode     = 0;
     chip_ready_mode     = 0;
     sample_mode         = 0;
@@ -2084,21 +2364,23 @@ module rc_tb;
 
     bring_up();
     case (test_name)
-      "workload":     run_workload();
-      "core_reset":   run_core_reset();
-      "ring_reset":   run_ring_reset();
-      "backpressure": run_backpressure();
-      "refill":       run_refill();
-      "integrations": run_integrations();
-      "commands":     run_commands();
-      "registers":    run_registers();
-      "overruns":     run_overruns();
-      "t5":           run_t5();
-      default:        fail($sformatf("unknown run %s", test_name));
+      "workload":         run_workload();
+      "core_reset":       run_core_reset();
+      "ring_reset":       run_ring_reset();
+      "backpressure":     run_backpressure();
+      "refill":           run_refill();
+      "integrations":     run_integrations();
+      "commands":         run_commands();
+      "registers":        run_registers();
+      "overruns":         run_overruns();
+      "t5":               run_t5();
+      "request_hold":     run_request_hold();
+      "overrun_recovery": run_overrun_recovery();
+      default:            fail($sformatf("unknown run %s", test_name));
     endcase
     reconcile_drops();
     for (int c = 0; c < 512; c++) begin
-      if (requests_expected[c].size() > 0) fail($sformatf("channel %0d refill request never came", c));
+      if (requests_expected[c].size() > 0) fail(missing_request(c));
       if (requests_seen[c].size() > 0) fail($sformatf("channel %0d unexpected refill request", c));
     end
     $display("run %s: %0d cycles, %0d records", test_name, cycle, records_kept);
