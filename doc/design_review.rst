@@ -241,18 +241,20 @@ check has not run.
        record whose iterations read the word between the writes of its two
        halves uses the new shape with the old slope.
      - low
-     - Proposed: the estimator's reads go first and the register access waits
-       for a free cycle. The table is written only while no channel of that
-       signal type is enabled (integration notes, section 6).
-     - None. The outcome is a rule of use.
+     - Each table read of the record sees the word as it stands at that
+       read, so a record may use the old and the new value (interface
+       specification, section 4).
+     - None. A type's table is written before its channels are enabled
+       (interface specification, section 1.4).
    * - T8
      - In ``shift`` both clocks run at 10 ns, and the ring tree is about
        300 ps shorter than the path to the top's core registers. A chain that
        passes from a ring register into a core register misses hold by about
        that much.
      - low
-     - The ring registers close chain 15 behind a lockup latch, so shift
-       crosses from ``clk_core`` to ``clk_ring`` only.
+     - The ring registers stand in the middle of the top segment of chain 15,
+       with a lockup latch at each change of clock, and both hops are timed
+       in ``shift`` (plan, section 8.5).
      - Scan shift check (passes). Flat timing in ``shift`` passes in the
        first revision.
    * - T9
@@ -262,8 +264,12 @@ check has not run.
        21,738, is still in its slots. Records come for blocks 0 and 1, and
        never for block 2, whose words overwrote half 0.
      - low
-     - None: the plan (section 3.3) counts the event as an overrun and leaves
-       the fate of the overwriting block open. Software must take a rising
-       overrun count as the loss of the blocks around it.
+     - A complete block waits in its half until its first slot, and an
+       overrun at the first word of a block drops every block that waits,
+       so the lanes take the new block next and are back in step. Block 1
+       is dropped, the later slots of block 0 read block 2's samples, and
+       block 2 is processed. One overrun is counted, and blocks that follow
+       at the spacing of one block of slots or more count none, as the plan
+       (section 3.3) states.
      - Bench run ``overruns`` checks the counts, and waits out both readings
        of the lost block. The case itself ran outside the bench.

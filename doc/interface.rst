@@ -28,9 +28,10 @@ test            ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]`
 A word is taken in every cycle in which ``smp_in_valid`` is 1. Sample ``j``
 of a word is ``[8j+7:8j]``, with I in its upper and Q in its lower nibble,
 and sample 0 is the earliest. Every word taken leaves on ``smp_out_*``
-exactly 5 cycles later, with ``smp_out_valid`` at 1. Words average no more
-than one in 161 cycles over a block (section 3.1 of the plan). While the core
-is in reset, words are dropped and ``smp_out_valid`` is 0.
+exactly 5 cycles later, with ``smp_out_valid`` at 1. Words come at least 4
+cycles apart, and the first words of consecutive blocks at least 10,304
+cycles (64 x 161) apart. While the core is in reset, words are dropped and
+``smp_out_valid`` is 0.
 
 1.2 Valid/ready links
 ---------------------
@@ -40,6 +41,16 @@ links with a ready latency of 2 cycles. One word is transferred in every
 cycle in which valid is 1, and the source may set valid in cycle ``t`` only
 if ready was 1 in cycle ``t-2``. While the core is in reset, every ready and
 valid that the top drives is 0.
+
+``chip_req_ready`` may stay low for any time. A channel can have 3 refill
+requests outstanding, from their write-back until their fills are written,
+and its cluster keeps those that have not yet left it. The top holds up to 4
+requests of each cluster. The requests of one channel leave in the order in
+which the channel made them, each once, and requests of different channels
+leave in any order. A request made while 3 of its channel are outstanding is
+lost, and the channel's records then carry the chip-underrun flag until a
+SETUP of the channel (plan, section 4.4). A SETUP discards the requests of
+its channel that have not yet left the cluster.
 
 1.3 Register ring
 -----------------
@@ -119,7 +130,7 @@ Code    Name           Payload                                             Clus.
 0x2     CODE_RATE      [31:0] code rate                                    yes    no
 0x3     CARRIER_PHASE  [31:0] carrier phase                                yes    no
 0x4     CODE_PHASE     [31:0] fraction, [37:32] window position,           yes    no
-                       [43:38] segment position
+                       [43:38] segment position, 0 to 32
 0x5     TAPS           [7:0] narrow, [15:8] wide, [23:16] reflected        yes    no
                        offset
 0x6     SETUP          [11:0] integration length, [13:12] signal type,     yes    yes
@@ -131,6 +142,8 @@ Code    Name           Payload                                             Clus.
 others  none           ignored, and counted by the top                     no     no
 ======  =============  ==================================================  =====  ======
 
+Payload bits that an opcode does not list are ignored.
+
 Effects in the cluster:
 
 * CARRIER_FREQ, CODE_RATE and CARRIER_PHASE replace their field.
@@ -141,8 +154,9 @@ Effects in the cluster:
   next integration.
 * SETUP writes the signal type and enable, writes the integration length,
   and clears the block count and flags, so the channel's next slot starts a
-  new integration. It also clears both refill-pending flags of the channel.
-* CHIPS writes one half of the chip window and clears its pending flag.
+  new integration. It also ends the channel's outstanding refill requests.
+* CHIPS writes one half of the chip window. It answers the channel's oldest
+  outstanding refill request if that request is for the same half.
 
 Effects in the engine:
 
@@ -158,7 +172,8 @@ Effects in the engine:
 Register addresses are 16-bit word addresses of 32-bit registers. Bits
 ``[15:13]`` select the unit: 0 to 3 a cluster, 4 the engine, 7 the top. An
 access to another unit, to an unmapped address, or a write to a read-only
-register, returns error status, performs nothing and reads 0.
+register, returns error status, performs nothing and reads 0. Reserved bits
+must be written as 0.
 
 3.1 Cluster registers
 ---------------------
@@ -216,6 +231,7 @@ is a read followed by a write. The table below gives each case.
      - Outcome
    * - command or register write to a channel in use
      - held until the channel leaves use, then applied, so it takes effect from the channel's next slot (cluster) or next record (engine). Later commands to that partition wait behind it.
+       Whether a command taken at the pins less than 100 cycles before its channel's swap window is applied in that slot or held is free.
    * - read-modify-write started, then that channel's swap-in
      - the swap-in waits until the write is done
    * - command or register access and a swap on one bank, other channels
@@ -226,10 +242,12 @@ is a read followed by a write. The table below gives each case.
      - the lane uses the chips in the window, and the record's underrun flag is set
    * - refill for a channel in use
      - written at once, and the lane keeps the window it read at swap-in
-   * - chip fill for a half that is not pending when the cluster applies it (never requested, or cleared since the request by a fill or CHIPS of that half, a SETUP of the channel or a core reset)
+   * - chip fill that does not answer the channel's oldest outstanding request when the cluster applies it (no request outstanding, the oldest is for the other half, or the channel has lost a request)
      - dropped, with no change to the chip bank, the flags, the counters or the records. It frees its place as a written fill does, so ``chip_fill_ready`` is not held back
+   * - CHIPS that answers a request that has not yet left the cluster
+     - the request still leaves, and its fill is dropped
    * - SETUP and CHIPS for both halves while a fill of the channel is still on its way
-     - a fill that reaches the cluster before the SETUP is written and then overwritten, and one after it is dropped, so the window holds the CHIPS data either way unless the channel has requested that half again in between
+     - a fill that the cluster applies before the CHIPS of its half is overwritten by it, and a later one is dropped, so the window holds the CHIPS data either way unless the channel has requested that half again in between
    * - dump buffer full at a dump
      - the record is dropped and counted, and the lane's next record has bit 487 set
    * - accumulator overflow
@@ -241,13 +259,17 @@ is a read followed by a write. The table below gives each case.
    * - ring access while the core is in reset
      - error status, and the access is not performed
    * - core reset during a ring access
-     - error status, and the core side, once out of reset, waits for the request to be low before it takes another
+     - a write that its owner performed before the reset is answered with done, and one that was not performed with error status. A read is answered with its value if that came back before the reset, and otherwise with error status and data 0. The core side, once out of reset, waits for the request to be low before it takes another
+   * - register access to a bank word, the shape table or the estimator state during the reset sweep
+     - performed once the partition's sweep is done. The counter and status registers answer at once
    * - register read of a channel in use
      - the cluster answers with the bank word as it stands; the engine holds
        a state read until the channel leaves use
    * - register write to the chip bank
-     - written as any bank word, and the refill-pending flags are left as
-       they are
+     - written as any bank word, and the channel's outstanding refill
+       requests are left as they are
+   * - register write to a shape-table word that a record in the estimator reads
+     - each table read of the record sees the word as it stands at that read, so a record may use the old and the new value
    * - ring reset during a handshake
      - the core side finishes or drops the access whole, and its late acknowledge is ignored
 

@@ -67,8 +67,10 @@ Reset of the core domain alone:
 * every core flip-flop returns to its reset value, and every partition runs
   its reset sweep (section 3.4) before it takes commands;
 * every channel stops, and must be set up again;
-* the ring node answers an access that is outstanding, or that arrives while
-  the core is in reset, with error status, and performs nothing.
+* the ring node answers an access that arrives while the core is in reset
+  with error status, and performs nothing. An outstanding access is answered
+  with error status only if it was not performed, or if it was a read whose
+  value was lost, and a performed write is answered with done (section 6.4).
 
 Reset of the ring domain alone:
 
@@ -118,18 +120,45 @@ Cluster and engine count block starts on their own ``smp_block_start``.
 3.3 Overrun
 -----------
 
-Block ``n`` is written into buffer half ``n mod 2``. If the first word of
-block ``n+2`` arrives while block ``n`` is still being processed, the samples
-of block ``n`` can be overwritten. The cluster counts each such event in its
-overrun counter. It does not repair the block. A block whose words overwrite
-a half while that half's block is in its slots may itself go unprocessed,
-so a rising overrun count marks the blocks around it as lost.
+Block ``n`` is written into buffer half ``n mod 2``. A complete block waits
+in its half until the lanes start its first slot, and the lanes take the
+waiting blocks oldest first. The slots of a block end when slot 31 has read
+its last samples, 10,179 cycles after its first slot starts.
+
+The overrun counter of a cluster counts two events. One is the arrival of
+the first word of block ``n+2`` while block ``n`` waits, or while the lanes
+are still in the slots of block ``n`` or of an earlier block. The other is a
+word that finds the sample buffer's write queue full. Each word counts once,
+whatever it drops and also when both events meet in it. The cluster repairs
+nothing.
+
+An overrun at the first word of block ``n+2`` loses blocks ``n`` and ``n+1``,
+those of them that an earlier overrun has not lost already. A lost block
+gives no records, except block ``n`` when it is in its slots. Its later slots
+then read the samples of block ``n+2``, so its records are formed partly from
+them. Block ``n`` is processed in the same way when the first word arrives in
+the few cycles between the sequencer's choice of block ``n`` and the start of
+its first slot. Block ``n+1`` is dropped also when its last word is still in
+the write queue at that first word. The lanes then take block ``n+2`` as soon
+as they are free and it is complete. No block waits behind it, so the lanes
+are back in step with the input.
+
+A word that finds the queue full is dropped, so its block is processed with a
+stale word, or never if the word was its last. No other block is lost. Every
+other complete block is processed once, in block order and with its own
+samples. When the first word of every block after block ``m`` comes at least
+10,304 cycles (one block of slots, section 3.1) after that of the block
+before it, no first word after that of block ``m`` is an overrun. For
+example, block 0 at one word in 192 cycles and blocks 1 and 2 at one word in
+7 count one overrun, at the first word of block 2. Blocks 0 and 1 are lost.
+Block 2 and every later block are processed when each later first word comes
+10,304 cycles or more after the one before.
 
 3.4 Reset sweep
 ---------------
 
-After a core reset each cluster writes every channel word with its enable at
-0 and every accumulator word with a block count of 0 (128 writes to the
+After a core reset each cluster writes every channel word as 0 and every
+accumulator word with a block count of 0 (128 writes to the
 channel bank, 64 to each accumulator bank), and clears the refill-pending
 flags. The engine writes every tap-history and estimator-state word to zero
 (256 writes to each of its six 256x128 macros). ``cmd_ready`` stays low until
@@ -155,9 +184,9 @@ lane            carrier NCO and wipe-off, code NCO, replicas for six taps,
                 24 accumulators
 dump buffer     holds one record for each lane and sends each record as 5
                 beats of 128 bits
-refill unit     holds two refill-pending flags for each channel, sends
-                refill requests, and writes each fill into the chip bank
-                or drops it
+refill unit     counts each channel's outstanding refill requests, keeps
+                and sends those not yet sent, and writes each fill into
+                the chip bank or drops it
 command node    takes commands and register accesses for the cluster
 ==============  ==========================================================
 
@@ -293,27 +322,80 @@ no write-back, no refill request and no record.
 Refill request. Let ``M`` be the largest of the current narrow, wide and
 reflected offsets. The trailing tap lies at ``Phi_n - M*2^26``. If bit 37 of
 that value differs between samples 0 and 511 of the slot, the trailing tap has
-left the half it started in, and the refill unit requests that half and sets
-its pending flag.
+left the half it started in, and the refill unit requests that half. The
+request is made with the slot's write-back.
+
+Outstanding requests. For each channel the refill unit counts the requests
+that no written fill or CHIPS command has answered yet (``O``, 0 to 3), and
+holds the half of the oldest of them (``H``). A channel requests its halves in
+turn, so ``O`` and ``H`` give every outstanding half. The pending flag of a
+half is set when ``O`` is 2 or 3, when ``O`` is 1 and ``H`` is that half, and
+when the channel has lost a request. The table below gives the effect of each
+event on a channel's count.
+
+======================  =================================  =======================================
+Event                   Condition                          Effect
+======================  =================================  =======================================
+request for half ``h``  ``O`` = 0                          ``O`` = 1, ``H`` = ``h``
+request for half ``h``  ``O`` = 1 and ``h`` is not ``H``,  ``O`` + 1
+                        or ``O`` = 2 and ``h`` is ``H``
+request for half ``h``  ``O`` = 1 or 2, any other ``h``    ``O`` = 1, ``H`` = ``h``
+request for half ``h``  ``O`` = 3, or a lost request       the request is lost, and the channel
+                                                           has lost a request until a SETUP
+fill for half ``h``     ``O`` >= 1 and ``h`` is ``H``      written, ``O`` - 1, ``H`` toggles
+fill for half ``h``     any other case                     dropped
+CHIPS for half ``h``    ``O`` >= 1 and ``h`` is ``H``      chips written, ``O`` - 1, ``H`` toggles
+CHIPS for half ``h``    any other case                     chips written
+SETUP                   always                             ``O`` = 0, no lost request
+core reset              always                             ``O`` = 0 and no lost request in every
+                                                           channel
+register write to the   always                             no change
+chip bank
+======================  =================================  =======================================
+
+A request for the half of the newest outstanding one follows only a move of
+the window or of the trailing tap by a command or register write, and the
+count then starts again from it. A channel that has lost a request keeps both
+flags set and drops every fill, so its records carry the chip-underrun flag
+until a SETUP, because the refill source never took the lost request and
+would from then on answer the channel with chips 64 behind its window. A
+request is outstanding from its write-back until its fill is written, in the
+cluster, in the top's queue and at the refill source alike. At the highest
+code rate a channel makes one request a block, so ``chip_req_ready`` can
+stay low for 3 blocks without a loss. At the GPS L1C and Galileo E1 code rate
+(near 2^32 x 1.023/61.38) a channel makes one request in about 3.75 blocks,
+and ``chip_req_ready`` can stay low for about 11 blocks.
+
+Request lists. The refill unit keeps each channel's requests that are not
+lost and have not yet left the cluster, at most 3, and sends them in the
+order made, each once. The lists of the 128 channels pass one window in
+turn, once in 128 cycles. There a list takes the channel's newest request
+and, if the top's queue has room, sends its oldest. A request that finds no
+older one waiting and room in the top's queue therefore leaves within 132
+cycles of its write-back, and requests of different channels leave in any
+order. A request of the half of the newest waiting one replaces the waiting
+requests of its channel. A list that holds 3 requests takes no further one,
+which can happen only after a CHIPS answered a request that had not yet
+left, and the half of the request not taken stays pending until a CHIPS
+answers it. A request that a CHIPS answered still leaves, and its fill is
+dropped. A SETUP discards the channel's requests that are still in the
+cluster, because the refill source would take them after it gave the
+channel a new satellite and answer them with the new satellite's chips. A
+core reset empties every list.
 
 Chip fill. Fills, commands and register accesses reach the banks through one
-update engine, one at a time, and a waiting fill goes ahead of the others. A
-fill is written into its half only if that half is pending for its channel
-when the fill's turn comes, and the write clears the flag. Any other fill is
-dropped. A dropped fill changes no memory, flag, counter or record, and it
+update engine, one at a time, and a waiting fill goes ahead of the others.
+The engine waits during write-back and for 3 cycles after it, while the
+refill unit counts that write-back's requests. A fill is written into its
+half only if it answers the channel's oldest outstanding request when its
+turn comes. A dropped fill changes no memory, flag, counter or record, and it
 frees its place in the fill queue and returns its credit as a written fill
 does, so the fill link never stalls.
 
-The pending flag of a half is cleared by a written fill or a CHIPS command
-for that half, both flags of a channel by a SETUP command for it, and every
-flag by a core reset. A fill that answers a request made before any of these
-is therefore dropped, as is a fill for a half that was never requested. A
-register write to the chip bank leaves the flags as they are.
-
-The cluster cannot tell an old fill from a new one once the channel has
-requested the same half again. The chip's refill source must therefore answer
-the requests of each channel in order, and drop the requests that it took
-before it gave the channel a new satellite.
+The cluster takes a fill for the half of the channel's oldest outstanding
+request as the answer to that request. The chip's refill source must
+therefore answer the requests of each channel in order, and drop the
+requests that it took before it gave the channel a new satellite.
 
 4.5 Dump record
 ---------------
@@ -379,8 +461,8 @@ tap history      fakeram_256x128  4      256 bits a channel over a pair:
                                          ``[240]``
 estimator state  fakeram_256x128  2      see the state table
 shape table      fakeram_256x64   1      address ``{signal type, step}``;
-                                         ``[15:0]`` shape ``S``,
-                                         ``[31:16]`` slope ``D``
+                                         ``[15:0]`` shape ``S`` and
+                                         ``[31:16]`` slope ``D``, both signed
 ===============  ===============  =====  =====================================
 
 The table below gives the estimator state word.
@@ -434,9 +516,10 @@ toward the reflected tap::
     tau = min(max(tau + min(max(e >>> 2, -64), 64), 0), 4095)
 
 Correction. Taps 0, 1, 3 and 4 sit ``delta_t = 16 * o_t`` from the prompt
-(``o_t`` as in 4.4). Each is corrected by the modeled reflection,
-``T'_t = sat_20(T_t - ((a * R(|delta_t + tau|)) >>> 14))``, with ``|x|``
-taken before ``min``. The corrected prompt is ``D``.
+(``o_t`` as in 4.4). Each tap ``T_t = (H_2t, H_2t+1)`` is corrected by the
+modeled reflection, ``T'_t = sat_20(T_t - ((a * R(|delta_t + tau|)) >>> 14))``,
+with ``tau`` after its update and ``|x|`` taken before ``min``. The corrected
+prompt is ``D``.
 
 Discriminator. ``E = 2(T'_1 - T'_3) - (T'_0 - T'_4)`` (complex, exact),
 ``disc = sat_24((E_I * D_I + E_Q * D_Q) >>> 20)``,
@@ -570,9 +653,20 @@ not match. The core side drives a busy level from the cycle it accepts a
 request until its acknowledge ends, and after a ring reset the ring node sends
 no request until it sees busy low through a synchronizer that resets to busy.
 After its own reset the core side takes a request only once it has seen the
-request low. The ring node ends an outstanding access with error status when
-its synchronized core-reset flag rises, and answers every access with error
-status while that flag is set.
+request low.
+
+A write is performed in the same cycle in which its owner passes the packet on
+with done set, and a partition performs no register write once its reset has
+reached it. A flag in the top, taken from each partition's ring output, marks
+a write passed on as done without error. The core side keeps, in a register
+that no reset clears, whether the access it accepted was such a write. This
+record is cleared while the request is low, and it is settled three core
+cycles after a core reset, long before the ring node sees that reset through
+its synchronizer. When the ring node sees the core reset while it waits for an
+acknowledge, it answers from the acknowledge if one came, and otherwise from
+the record: done for a performed write, and error status for any other access.
+While the core-reset flag is set, the ring node answers every new access with
+error status.
 
 
 7. Floorplan
@@ -885,12 +979,20 @@ path. Section 10 counts this.
 8.5 Shift mode
 --------------
 
-In ``shift`` both clocks run at 10 ns. The ring tree is about 300 ps shorter
-than the clock path to the core registers of the top, and a shift path from a
-ring register into a core register would need about 300 ps of hold delay.
-The ring registers therefore close their chain, after all core registers on
-it. Shift then crosses from ``clk_core`` to ``clk_ring`` only, which is safe
-for hold.
+In ``shift`` both clocks run in phase at 10 ns, and the ring tree is about
+300 ps shorter than the clock path to the core registers of the top. The ring
+registers stand in the middle of the top segment of chain 15, and the chain
+returns to ``clk_core`` after them. A lockup latch stands at each change of
+clock. The latch on ``clk_ring`` passes its bit at the falling edge, half a
+ring period before the next core register samples, which meets hold without
+added delay. Both hops are timed in ``shift`` as they stand.
+
+In ``shift`` the paths from ``clk_ring`` to the D pins of core registers keep
+the crossing bound of ``func`` (one core period) and are not checked for
+hold. Hold repair would otherwise give the ring crossings into those pins
+about 300 ps of buffers, which would break their bound in ``func``. The scan
+flip-flops take their scan input in ``shift``, but the cells' timing arcs
+check D whatever the scan enable holds.
 
 9. Power
 ========

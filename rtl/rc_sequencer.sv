@@ -42,6 +42,7 @@ module rc_sequencer
   output logic                          pending_clear,
   output logic [6:0]                    pending_clear_channel,
   output logic                          pending_clear_half,
+  output logic                          refill_discard,
 
   // bank update engine
   input  logic                          update_request,
@@ -108,6 +109,10 @@ module rc_sequencer
   logic        read_hold;
   logic [8:0]  slot_cycle;
   logic        slot_period_over;
+  logic        block_ready;
+
+  // The sample buffer offers at most one half, the one with the older block.
+  assign block_ready = half_full[0] || half_full[1];
 
   assign read_hold = (state == READ) && (step == 7'd0)
                   && update_busy && (update_slot == slot);
@@ -154,9 +159,10 @@ module rc_sequencer
         IDLE: begin
           step <= '0;
           slot <= '0;
-          if (half_full[slot_half]) begin
-            state    <= READ;
-            lane_run <= 1'b1;
+          if (block_ready) begin
+            state     <= READ;
+            lane_run  <= 1'b1;
+            slot_half <= half_full[1];
           end
         end
 
@@ -187,8 +193,7 @@ module rc_sequencer
           if (step == 7'(LANES - 1)) begin
             state <= WAIT;
             if (slot == 5'd31) begin
-              lane_run  <= 1'b0;
-              slot_half <= !slot_half;
+              lane_run <= 1'b0;
             end
           end
         end
@@ -209,8 +214,8 @@ module rc_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && half_full[slot_half]) begin
-      load_block <= half_index[slot_half];
+    if ((state == IDLE) && block_ready) begin
+      load_block <= half_index[half_full[1]];
     end
   end
 
@@ -226,7 +231,7 @@ module rc_sequencer
       previous_valid <= 1'b0;
       previous_slot  <= '0;
     end else begin
-      if ((state == IDLE) && half_full[slot_half]) begin
+      if ((state == IDLE) && block_ready) begin
         current_valid <= 1'b1;
         current_slot  <= '0;
       end else if ((state == COMPUTE) && slot_end) begin
@@ -244,6 +249,7 @@ module rc_sequencer
   // Swap accesses of this cycle
   // --------------------------------------------------------------------------
   logic                    sweep_step;
+  logic                    write_step;
   logic                    read_shared;
   logic [1:0]              read_lane;
   logic                    write_shared;
@@ -257,6 +263,7 @@ module rc_sequencer
   logic [LANES-1:0]        swap_acc;
 
   assign sweep_step   = (state == SWEEP);
+  assign write_step   = (state == WRITEBACK);
   assign read_shared  = (state == READ) && (step >= 7'd1) && (step <= 7'(LANES));
   assign read_lane    = 2'(step - 7'd1);
   assign write_lane   = 2'(step);
@@ -284,10 +291,28 @@ module rc_sequencer
   logic [1:0]  update_lane;
   logic        update_bank_busy;
 
+  // Write-back makes the refill requests, and the refill unit writes each
+  // three cycles after its step. The update engine waits through write-back
+  // and three cycles more, so that no fill, CHIPS or SETUP reaches the
+  // refill unit while a request is on its way.
+  logic        refill_hold;
+  logic [2:0]  write_step_past;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_step_past <= '0;
+    end else begin
+      write_step_past <= {write_step_past[1:0], write_step};
+    end
+  end
+
+  assign refill_hold = write_step || (write_step_past != 3'd0);
+
   assign update_lane      = update_channel[6:5];
   assign update_bank_busy = (update_bank == 3'(BANK_ACC)) ? swap_acc[update_lane]
                                                       : swap_bank[update_bank[1:0]];
-  assign update_grant     = update_request && !update_bank_busy && !sweep_step;
+  assign update_grant     = update_request && !update_bank_busy && !sweep_step
+                         && !refill_hold;
 
   // --------------------------------------------------------------------------
   // Bank control registers
@@ -409,28 +434,28 @@ module rc_sequencer
     load_pending    <= pending_flags;
   end
 
-  // SETUP clears half A with its first accumulator write and half B with its
-  // second.
+  // A fill or CHIPS answers with its chip-bank write, and SETUP discards the
+  // channel's requests with its first accumulator write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_clear <= 1'b0;
+      pending_clear  <= 1'b0;
+      refill_discard <= 1'b0;
     end else begin
-      pending_clear <= update_grant && update_write && update_clear
-                    && ((update_bank == 3'(BANK_CHIP)) || (update_bank == 3'(BANK_ACC)));
+      pending_clear  <= update_grant && update_write && update_clear
+                     && (update_bank == 3'(BANK_CHIP));
+      refill_discard <= update_grant && update_write && update_clear
+                     && (update_bank == 3'(BANK_ACC)) && !update_acc_word;
     end
   end
 
   always_ff @(posedge clk) begin
     pending_clear_channel <= update_channel;
-    pending_clear_half    <= (update_bank == 3'(BANK_ACC)) ? update_acc_word : update_half;
+    pending_clear_half    <= update_half;
   end
 
   // --------------------------------------------------------------------------
   // Records and refill requests at write-back
   // --------------------------------------------------------------------------
-  logic write_step;
-
-  assign write_step = (state == WRITEBACK);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

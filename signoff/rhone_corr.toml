@@ -260,16 +260,18 @@ reason   = "the ring node's request and acknowledge toggles, the busy level and 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_tag", "u_ring_bridge.acknowledge_data", "u_ring_bridge.acknowledge_error", "u_ring_bridge.acknowledge_tag"]
+from   = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_tag", "u_ring_bridge.acknowledge_data", "u_ring_bridge.acknowledge_error", "u_ring_bridge.acknowledge_tag", "u_ring_bridge.write_performed"]
 reason = "the request's address, write data and tag, and the acknowledge's read data and status, are held while the far side samples them under its synchronized toggle"
 
 # -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
-# The late chip fill run, built from the files of the design's bench.
+# Runs that the design's own list leaves out: late chip fills, ring writes cut
+# by a core reset, and ring accesses of the engine that meet a command. They
+# are built from the files of the design's bench.
 [[extra_bench]]
 top      = "rc_tb"
-plusargs = ["+test=t5"]
+plusargs = ["+test=t5", "+test=ring_reset_write", "+test=setup_collision"]
 files    = [
     "model/rc_model_pkg.sv",
     "tb/rc_tb_pkg.sv",
@@ -281,16 +283,3 @@ files    = [
     "sim/fakeram_256x128.sv",
     "sim/fakeram_256x64.sv",
 ]
-
-# -----------------------------------------------------------------------------
-# Mutants
-# -----------------------------------------------------------------------------
-# The mutant build reads this module through Yosys, which writes the quarter
-# merge of an estimator-state register write as an indexed part-select that
-# starts below bit 0. Verilator 5.046 takes such a select as if it started at
-# bit 0, and the write of quarter 2 in run commands (channel 409) is lost,
-# while the four-state simulator passes the same netlist and the RTL passes
-# in both. The module is therefore simulated as written.
-[[mutants.keep]]
-module = "rc_engine_node"
-reason = "Verilator misreads the negative-offset part-select that Yosys writes for the estimator-state quarter merge, so the mutant build of this module fails the unmutated bench"
