@@ -7,6 +7,14 @@ package rc_model_pkg;
   // --------------------------------------------------------------------------
   // State and result types
   // --------------------------------------------------------------------------
+  // A channel's refill requests not yet answered, the half of the oldest
+  // and whether one was lost
+  typedef struct packed {
+    logic [1:0]   outstanding;
+    logic         oldest;
+    logic         lost;
+  } refill_t;
+
   typedef struct packed {
     logic [63:0]  phase;
     logic [63:0]  rate;
@@ -14,7 +22,7 @@ package rc_model_pkg;
     logic [63:0]  chips;
     logic [255:0] acc0;
     logic [255:0] acc1;
-    logic [1:0]   pending;
+    refill_t      refill;
   } lane_state_t;
 
   typedef struct packed {
@@ -99,6 +107,53 @@ package rc_model_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Outstanding refill requests
+  // --------------------------------------------------------------------------
+  function automatic logic [1:0] pending_flags(refill_t refill);
+    logic [1:0] flags;
+    for (int h = 0; h < 2; h++) begin
+      flags[h] = refill.lost || refill.outstanding >= 2'd2
+              || (refill.outstanding == 2'd1 && refill.oldest == 1'(h));
+    end
+    return flags;
+  endfunction
+
+  function automatic logic request_kept(refill_t refill);
+    return !refill.lost && refill.outstanding != 2'd3;
+  endfunction
+
+  // A request out of turn follows a move of the window and starts the count
+  // again.
+  function automatic refill_t refill_requested(refill_t refill, logic half);
+    refill_t result;
+    result = refill;
+    if (!request_kept(refill)) begin
+      result.outstanding = 2'd0;
+      result.lost        = 1'b1;
+    end else if (refill.outstanding != 2'd0 && half == (refill.oldest ^ refill.outstanding[0])) begin
+      result.outstanding = refill.outstanding + 2'd1;
+    end else begin
+      result.outstanding = 2'd1;
+      result.oldest      = half;
+    end
+    return result;
+  endfunction
+
+  function automatic logic answers_oldest(refill_t refill, logic half);
+    return !refill.lost && refill.outstanding != 2'd0 && refill.oldest == half;
+  endfunction
+
+  function automatic refill_t refill_answered(refill_t refill, logic half);
+    refill_t result;
+    result = refill;
+    if (answers_oldest(refill, half)) begin
+      result.outstanding = refill.outstanding - 2'd1;
+      result.oldest      = !half;
+    end
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Lane work on one channel slot
   // --------------------------------------------------------------------------
   function automatic slot_result_t lane_slot(
@@ -146,6 +201,7 @@ package rc_model_pkg;
     longint       advance;
     longint       sum;
     logic [37:0]  end_phase;
+    logic [1:0]   flags;
 
     result       = '0;
     result.state = in_state;
@@ -188,6 +244,7 @@ package rc_model_pkg;
     code_phase    = {chan[5:0], fraction};
     sigma         = int'(chan[11:6]);
     pilot         = (chan[61:60] == 2'd3);
+    flags         = pending_flags(in_state.refill);
 
     // correlation, two samples a compute cycle
     for (int cycle = 0; cycle < 256; cycle++) begin
@@ -224,7 +281,7 @@ package rc_model_pkg;
             end
           end
 
-          if (in_state.pending[position[5]]) underrun = 1'b1;
+          if (flags[position[5]]) underrun = 1'b1;
 
           for (int b = 0; b < 2; b++) begin
             for (int c = 0; c < 2; c++) begin
@@ -249,7 +306,6 @@ package rc_model_pkg;
     if (trail_first[37] != trail_last[37]) begin
       result.refill      = 1'b1;
       result.refill_half = trail_first[37];
-      result.state.pending[trail_first[37]] = 1'b1;
     end
 
     // state update
@@ -324,11 +380,11 @@ package rc_model_pkg;
         result.acc0[255:240]       = '0;
         result.acc1[242:240]       = '0;
         result.acc1[254:243]       = command[11:0];
-        result.pending             = '0;
+        result.refill              = '0;
       end
       4'h7: begin
         result.chips[32*command[32] +: 32] = command[31:0];
-        result.pending[command[32]]        = 1'b0;
+        result.refill                      = refill_answered(state.refill, command[32]);
       end
       default: ;
     endcase
@@ -358,13 +414,13 @@ package rc_model_pkg;
     endcase
   endfunction
 
-  // A fill for a half that is not pending is dropped.
+  // A fill that does not answer the oldest outstanding request is dropped.
   function automatic lane_state_t refill_write(lane_state_t state, logic half, logic [31:0] chips);
     lane_state_t result;
     result = state;
-    if (!state.pending[half]) return result;
+    if (!answers_oldest(state.refill, half)) return result;
     result.chips[32*half +: 32] = chips;
-    result.pending[half]        = 1'b0;
+    result.refill               = refill_answered(state.refill, half);
     return result;
   endfunction
 
@@ -374,7 +430,7 @@ package rc_model_pkg;
     result         = state;
     result.chan    = '0;
     result.acc0    = '0;
-    result.pending = '0;
+    result.refill  = '0;
     return result;
   endfunction
 

@@ -124,7 +124,7 @@ module rc_lane_tb;
     load_chips        <= state.chips;
     load_acc0         <= state.acc0;
     load_acc1         <= state.acc1;
-    load_pending      <= state.pending;
+    load_pending      <= pending_flags(state.refill);
     @(negedge clk);
     load <= 1'b0;
     repeat (3) @(negedge clk);
@@ -208,10 +208,10 @@ module rc_lane_tb;
       noise = mix(64'(block) + 64'd5000);
       if (block == 40) state.rate = {32'd71_582_788, 32'h0123_4567};
       if (block == 2000) state.chan[59:52] = 8'd200;
-      if (block % 97 == 50) state.pending = noise[1:0];
+      if (block % 97 == 50) state.refill = refill_t'(noise[3:0]);
       run_slot(state, block_samples(block), channel, block, expected);
       state = expected.state;
-      state.pending = '0;
+      state.refill = '0;
     end
     if (!expected.dump) fail("no record at the end of the long integration");
     if (expected.record[485:480] == 6'd0) fail("bench: long integration left no overflow flag to check");
@@ -227,7 +227,7 @@ module rc_lane_tb;
       if (block == SHORT_BLOCKS - 1) state.chan[62] = 1'b0;
       run_slot(state, block_samples(LONG_BLOCKS + block), channel, block, expected);
       state = expected.state;
-      state.pending = '0;
+      state.refill = '0;
     end
 
     if (errors == 0) begin

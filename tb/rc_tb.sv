@@ -22,10 +22,20 @@ module rc_tb;
   localparam longint LATE_GUARD      = 160;
   localparam longint ENGINE_GUARD    = 256;
   localparam longint FILL_DELAY      = 400;
-  // Words reach the sample buffer a few cycles after the pins. Records of a
-  // block are out well within a block time after its last slot.
+  // Words reach the sample buffer a few cycles after the pins.
   localparam longint WRITE_GUARD     = 16;
-  localparam longint RECORD_GUARD    = 3000;
+  // The slots of a block have read their samples this long after the first
+  // starts. A first word a few cycles before a block's first slot may still
+  // find it chosen.
+  localparam longint SLOTS_END       = 10179;
+  localparam longint CHOICE_GUARD    = 16;
+  // A channel's refill request counts at its write-back, this long after the
+  // slot starts, and a fill reaches the chip bank some cycles after the pins.
+  // A fill that lands before the write-back is applied ahead of the request,
+  // and closer than the guard the order is left open.
+  localparam longint REQUEST_OFFSET  = 280;
+  localparam longint FILL_LATENCY    = 10;
+  localparam longint REQUEST_GUARD   = 24;
   localparam longint NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // Outputs must be low once the reset has passed the top's two-stage
@@ -107,9 +117,11 @@ module rc_tb;
 
   // Mismatches are printed as they occur and raised as one $error at the end,
   // because Verilator stops at the first $error and the run must still close.
+  int shown_limit;
+
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) $display("MISMATCH [cycle %0d] %s", cycle, message);
+    if (errors <= shown_limit) $display("MISMATCH [cycle %0d] %s", cycle, message);
   endfunction
 
   task automatic finish_run();
@@ -127,7 +139,6 @@ module rc_tb;
   // --------------------------------------------------------------------------
   bit     drops_allowed;
   bit     requests_may_wait;
-  longint underrun_free_block;
   int     meas_ready_mode;
   int     chip_ready_mode;
   int     sample_mode;
@@ -156,6 +167,7 @@ module rc_tb;
   localparam int UPDATE_COMMAND  = 0;
   localparam int UPDATE_REGISTER = 1;
   localparam int UPDATE_FILL     = 2;
+  localparam int UPDATE_REQUEST  = 3;
 
   typedef struct {
     int                    alternatives;
@@ -185,6 +197,8 @@ module rc_tb;
   int             requests_matched [512];
   logic           requests_seen [512][$];
   longint         requests_seen_time [512][$];
+  longint         request_left [512];
+  int             requests_lost [512];
   int             lane_drops [16];
   bit             lane_drop_pending [16];
   int             update_id;
@@ -201,15 +215,13 @@ module rc_tb;
   longint         records_kept;
   longint         records_by_block [longint];
   longint         records_matched_by_block [longint];
-
-  // blocks written over a half in its slots, processed or not
-  longint         block_first [longint];
-  bit             block_overrun [longint];
-  bit             block_optional [longint];
-  int             optional_active [longint];
-  longint         optional_blocks [$];
-  lane_state_t    skip_state [512];
+  longint         records_labelled [longint];
+  logic           record_underrun [longint];
   string          record_note [int];
+
+  // blocks in the sample buffer or in the lanes' slots
+  longint         block_first [longint];
+  longint         lane_blocks [$];
 
   // forwarded samples
   logic [63:0]    forward_words [$];
@@ -254,6 +266,8 @@ module rc_tb;
       requests_matched[c] = 0;
       requests_seen[c].delete();
       requests_seen_time[c].delete();
+      request_left[c]  = -NEVER;
+      requests_lost[c] = 0;
       fill_hold[c] = 1'b0;
     end
     for (int l = 0; l < 16; l++) begin
@@ -272,11 +286,10 @@ module rc_tb;
     records_kept     = 0;
     records_by_block.delete();
     records_matched_by_block.delete();
+    records_labelled.delete();
+    record_underrun.delete();
     block_first.delete();
-    block_overrun.delete();
-    block_optional.delete();
-    optional_active.delete();
-    optional_blocks.delete();
+    lane_blocks.delete();
     fill_queue.delete();
     fill_held.delete();
     record_note.delete();
@@ -288,9 +301,15 @@ module rc_tb;
   // Model: updates from commands, registers and fills
   // --------------------------------------------------------------------------
   function automatic lane_state_t apply_cluster(lane_state_t state, update_t update);
+    lane_state_t result;
     case (update.kind)
       UPDATE_COMMAND:  return cluster_command(state, update.value);
       UPDATE_REGISTER: return cluster_register_write(state, update.bank, update.half, update.value[31:0]);
+      UPDATE_REQUEST: begin
+        result        = state;
+        result.refill = refill_requested(state.refill, update.half);
+        return result;
+      end
       default:         return refill_write(state, update.half, update.value[31:0]);
     endcase
   endfunction
@@ -310,9 +329,48 @@ module rc_tb;
     update.first = first;
     update.last  = last;
     update.id    = ++update_id;
-    if (engine) engine_updates[channel].push_back(update);
-    else cluster_updates[channel].push_back(update);
+    if (engine) begin
+      engine_updates[channel].push_back(update);
+    end else if (kind == UPDATE_FILL) begin
+      insert_fill(channel, update);
+    end else begin
+      cluster_updates[channel].push_back(update);
+    end
     return update.id;
+  endfunction
+
+  // A fill goes ahead of the first request whose write-back is still to come.
+  function automatic void insert_fill(int channel, update_t fill);
+    for (int i = 0; i < cluster_updates[channel].size(); i++) begin
+      if (cluster_updates[channel][i].kind == UPDATE_REQUEST
+          && cluster_updates[channel][i].first > fill.first + FILL_LATENCY) begin
+        cluster_updates[channel].insert(i, fill);
+        return;
+      end
+    end
+    cluster_updates[channel].push_back(fill);
+  endfunction
+
+  // A request goes behind the fills taken before its write-back and ahead of
+  // commands and register writes, which wait while the channel is in use.
+  function automatic void insert_request(int channel, logic half, longint block, longint when);
+    update_t request;
+    request.kind  = UPDATE_REQUEST;
+    request.value = 64'(block);
+    request.bank  = 2'd0;
+    request.half  = half;
+    request.first = when;
+    request.last  = when;
+    request.id    = ++update_id;
+    if (verbose) $display("request made channel %0d half %0d block %0d cycle %0d", channel, half, block, when);
+    for (int i = 0; i < cluster_updates[channel].size(); i++) begin
+      if (cluster_updates[channel][i].kind != UPDATE_FILL
+          || cluster_updates[channel][i].first + FILL_LATENCY >= when) begin
+        cluster_updates[channel].insert(i, request);
+        return;
+      end
+    end
+    cluster_updates[channel].push_back(request);
   endfunction
 
   function automatic void finish_register_update(bit engine, int channel, int id, longint last,
@@ -372,6 +430,7 @@ module rc_tb;
                        channel, requests_matched[channel] + 1, requests_expected_block[channel][0],
                        requests_seen[channel][0], requests_expected[channel][0]));
       end
+      request_left[channel] = requests_seen_time[channel][0];
       void'(requests_expected[channel].pop_front());
       void'(requests_expected_block[channel].pop_front());
       void'(requests_seen[channel].pop_front());
@@ -393,6 +452,72 @@ module rc_tb;
                      requests_expected[channel][0]);
   endfunction
 
+  // A SETUP discards the requests of its channel that are still in the
+  // cluster, which the model does not follow, so every earlier request must
+  // have left by then.
+  function automatic void check_setup(int channel, update_t update);
+    if (update.kind != UPDATE_COMMAND || update.value[63:60] != OP_SETUP) return;
+    if (requests_expected[channel].size() > 0 || request_left[channel] >= update.first) begin
+      fail($sformatf("bench: SETUP of channel %0d in cycle %0d meets a refill request still on its way out",
+                     channel, update.first));
+    end
+  endfunction
+
+  // A fill and a request of one channel too close to order
+  function automatic void check_order(int channel, update_t update);
+    update_t     next;
+    lane_state_t state;
+    lane_state_t one;
+    lane_state_t other;
+    longint      apart;
+    if (cluster_updates[channel].size() == 0) return;
+    next = cluster_updates[channel][0];
+    if (!((update.kind == UPDATE_REQUEST && next.kind == UPDATE_FILL)
+          || (update.kind == UPDATE_FILL && next.kind == UPDATE_REQUEST))) return;
+    apart = next.first - update.first + ((update.kind == UPDATE_FILL) ? -FILL_LATENCY : FILL_LATENCY);
+    if (apart >= REQUEST_GUARD || apart <= -REQUEST_GUARD) return;
+    state = lane_state[channel];
+    one   = apply_cluster(apply_cluster(state, update), next);
+    other = apply_cluster(apply_cluster(state, next), update);
+    if (one != other || request_kept(state.refill) != request_kept(apply_cluster(state, update).refill)) begin
+      fail($sformatf("bench: channel %0d fill and refill request in cycles %0d and %0d, whose order decides the outcome",
+                     channel, update.first, next.first));
+    end
+  endfunction
+
+  // Applies the channel's oldest update for good. A request made while 3 are
+  // outstanding, or after one was lost, is lost and never leaves.
+  function automatic void consume_update(int channel);
+    update_t     update;
+    lane_state_t state;
+    update = cluster_updates[channel].pop_front();
+    state  = lane_state[channel];
+    check_order(channel, update);
+    check_setup(channel, update);
+    if (update.kind == UPDATE_REQUEST) begin
+      if (request_kept(state.refill)) begin
+        expect_request(channel, update.half, longint'(update.value));
+      end else begin
+        requests_lost[channel]++;
+        if (verbose) $display("request lost channel %0d half %0d cycle %0d", channel, update.half, update.first);
+      end
+    end
+    lane_state[channel] = apply_cluster(state, update);
+  endfunction
+
+  // Each channel's updates up to its last request whose write-back has
+  // passed, so that the requests to expect are known
+  function automatic void settle_requests();
+    int last;
+    for (int c = 0; c < 512; c++) begin
+      last = -1;
+      for (int i = 0; i < cluster_updates[c].size(); i++) begin
+        if (cluster_updates[c][i].kind == UPDATE_REQUEST && cluster_updates[c][i].first + REQUEST_GUARD < cycle) last = i;
+      end
+      for (int i = 0; i <= last; i++) consume_update(c);
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Model: one channel slot
   // --------------------------------------------------------------------------
@@ -402,13 +527,11 @@ module rc_tb;
     slot_result_t result;
     expect_t      entry;
     update_t      ambiguous [$];
-    int           definite;
-    int           count;
     bit           duplicate;
     bit           any_dump;
     bit           all_dump;
     bit           any_active;
-    int           sample_sets;
+    longint       source;
     bit           mixed;
 
     // open earlier outcome
@@ -418,11 +541,18 @@ module rc_tb;
                        channel, block));
       end
     end
+
+    // updates that certainly landed before the swap-in
+    while (cluster_updates[channel].size() > 0
+           && cluster_updates[channel][0].last < slot_time - EARLY_GUARD) begin
+      consume_update(channel);
+    end
     if (requests_expected[channel].size() > 0 && !requests_may_wait) begin
       fail(missing_request(channel));
       requests_expected[channel].delete();
       requests_expected_block[channel].delete();
     end
+
     // stale refill requests
     while (requests_seen[channel].size() > 0 && requests_seen_time[channel][0] < slot_time - EARLY_GUARD) begin
       fail($sformatf("channel %0d: unexpected refill request for half %0d in cycle %0d",
@@ -434,36 +564,26 @@ module rc_tb;
     // An update that lands near the swap window can take effect in this slot or
     // the next. Every split of such updates is kept as an outcome, and the
     // channel's record later selects the one the design took.
-    base     = lane_state[channel];
-    definite = 0;
-    while (definite < cluster_updates[channel].size()
-           && cluster_updates[channel][definite].last < slot_time - EARLY_GUARD) begin
-      base = apply_cluster(base, cluster_updates[channel][definite]);
-      definite++;
-    end
-    count = definite;
-    while (count < cluster_updates[channel].size()
-           && cluster_updates[channel][count].first <= slot_time + LATE_GUARD) begin
-      ambiguous.push_back(cluster_updates[channel][count]);
-      count++;
-    end
-    for (int i = 0; i < count; i++) void'(cluster_updates[channel].pop_front());
-
-    // state if the block goes unprocessed
-    if (block_optional.exists(block)) begin
-      skip_state[channel] = base;
-      foreach (ambiguous[i]) skip_state[channel] = apply_cluster(skip_state[channel], ambiguous[i]);
+    base = lane_state[channel];
+    while (cluster_updates[channel].size() > 0
+           && cluster_updates[channel][0].first <= slot_time + LATE_GUARD) begin
+      if (cluster_updates[channel][0].kind == UPDATE_REQUEST) begin
+        fail($sformatf("bench: channel %0d refill request of cycle %0d near the swap-in of block %0d",
+                       channel, cluster_updates[channel][0].first, block));
+      end
+      check_setup(channel, cluster_updates[channel][0]);
+      ambiguous.push_back(cluster_updates[channel].pop_front());
     end
 
-    // A slot that starts after block+2 has written over its half may read
-    // those samples. A slot during that write reads a mix that the model does
-    // not give, so no run may have an enabled channel there.
-    sample_sets = 1;
-    if (block_ready.exists(block + 2) && block_ready[block + 2] + WRITE_GUARD < slot_time) sample_sets = 2;
-    mixed = sample_sets == 1 && block_first.exists(block + 2)
-            && block_first[block + 2] < slot_time + SLOT_CYCLES + WRITE_GUARD;
+    // A slot that starts after a later block has written over its half reads
+    // that block's samples. A slot during that write reads a mix that the
+    // model does not give, so no run may have an enabled channel there.
+    source = block;
+    while (block_ready.exists(source + 2) && block_ready[source + 2] + WRITE_GUARD < slot_time) source += 2;
+    mixed = block_first.exists(source + 2)
+            && block_first[source + 2] < slot_time + SLOT_CYCLES + WRITE_GUARD;
 
-    // outcome for each sample set and each split of the ambiguous updates
+    // outcome for each split of the ambiguous updates
     entry.alternatives = 0;
     entry.block        = block;
     entry.slot_time    = slot_time;
@@ -473,42 +593,39 @@ module rc_tb;
     any_dump   = 1'b0;
     all_dump   = 1'b1;
     any_active = 1'b0;
-    for (int set = 0; set < sample_sets; set++) begin
-      for (int k = 0; k <= ambiguous.size(); k++) begin
-        state = base;
-        for (int i = 0; i < k; i++) state = apply_cluster(state, ambiguous[i]);
-        result = lane_slot(state, block_samples[(block + 2 * set) % 8], 9'(channel), 7'(block));
-        state  = result.state;
-        for (int i = k; i < ambiguous.size(); i++) state = apply_cluster(state, ambiguous[i]);
-        any_active = any_active | result.active;
-        duplicate  = 1'b0;
-        for (int a = 0; a < entry.alternatives; a++) begin
-          if (entry.post[a] == state && entry.record[a] == result.record
-              && entry.request[a] == {result.refill, result.refill_half}) duplicate = 1'b1;
-        end
-        if (!duplicate) begin
-          if (entry.alternatives == 4) begin
-            fail("bench: more than four outcomes for one slot");
-          end else begin
-            entry.record[entry.alternatives]  = result.record;
-            entry.post[entry.alternatives]    = state;
-            entry.request[entry.alternatives] = {result.refill, result.refill_half};
-            entry.alternatives++;
-            any_dump = any_dump | result.dump;
-            all_dump = all_dump & result.dump;
-          end
+    for (int k = 0; k <= ambiguous.size(); k++) begin
+      state = base;
+      for (int i = 0; i < k; i++) state = apply_cluster(state, ambiguous[i]);
+      result = lane_slot(state, block_samples[source % 8], 9'(channel), 7'(block));
+      state  = result.state;
+      for (int i = k; i < ambiguous.size(); i++) state = apply_cluster(state, ambiguous[i]);
+      any_active = any_active | result.active;
+      duplicate  = 1'b0;
+      for (int a = 0; a < entry.alternatives; a++) begin
+        if (entry.post[a] == state && entry.record[a] == result.record
+            && entry.request[a] == {result.refill, result.refill_half}) duplicate = 1'b1;
+      end
+      if (!duplicate) begin
+        if (entry.alternatives == 4) begin
+          fail("bench: more than four outcomes for one slot");
+        end else begin
+          entry.record[entry.alternatives]  = result.record;
+          entry.post[entry.alternatives]    = state;
+          entry.request[entry.alternatives] = {result.refill, result.refill_half};
+          entry.alternatives++;
+          any_dump = any_dump | result.dump;
+          all_dump = all_dump & result.dump;
         end
       end
     end
     if (any_active && mixed) begin
       fail($sformatf("bench: channel %0d slot of block %0d reads its half while block %0d writes it",
-                     channel, block, block + 2));
+                     channel, block, source + 2));
     end
-    if (any_active && block_optional.exists(block)) optional_active[block]++;
 
     if (entry.alternatives == 1) begin
       lane_state[channel] = entry.post[0];
-      if (entry.request[0][1]) expect_request(channel, entry.request[0][0], block);
+      if (entry.request[0][1]) insert_request(channel, entry.request[0][0], block, slot_time + REQUEST_OFFSET);
       if (!any_dump) return;
     end else if (!all_dump) begin
       fail($sformatf("bench: ambiguous update for channel %0d in a slot without a record", channel));
@@ -519,53 +636,12 @@ module rc_tb;
     lane_log[channel / 32].push_back('{block * 32 + channel % 32, channel, 0, 1'b0});
   endfunction
 
-  // A block that wrote over a half in its slots may go unprocessed. Its
-  // records tell before the next block's slots, and without any its slots
-  // are taken back.
-  function automatic void decide_optional(longint current);
-    longint block;
-    int     lane;
-    while (optional_blocks.size() > 0 && optional_blocks[0] < current) begin
-      block = optional_blocks.pop_front();
-      if (optional_active[block] == 0) continue;
-      if (cycle < block_start[block] + BLOCK_CYCLES + RECORD_GUARD) begin
-        fail($sformatf("bench: block %0d judged before its records could come", block));
-      end
-      if (records_by_block.exists(block)) begin
-        $display("block %0d, written over a half in its slots, was processed", block);
-        continue;
-      end
-      $display("block %0d, written over a half in its slots, was not processed", block);
-      if (block_start[current] != block_ready[current] + 1) begin
-        fail($sformatf("bench: start of block %0d rests on whether block %0d was processed", current, block));
-      end
-      for (int c = 0; c < 512; c++) begin
-        lane_state[c] = skip_state[c];
-        for (int i = expected[c].size() - 1; i >= 0; i--) begin
-          if (expected[c][i].block == block) expected[c].delete(i);
-        end
-        for (int i = requests_expected[c].size() - 1; i >= 0; i--) begin
-          if (requests_expected_block[c][i] == block) begin
-            requests_expected[c].delete(i);
-            requests_expected_block[c].delete(i);
-          end
-        end
-      end
-      for (lane = 0; lane < 16; lane++) begin
-        for (int i = lane_log[lane].size() - 1; i >= 0; i--) begin
-          if (lane_log[lane][i].lane_order / 32 == block) lane_log[lane].delete(i);
-        end
-      end
-    end
-  endfunction
-
   // slots in schedule order
   function automatic void model_tick();
     longint slot_time;
     if (schedule_blocks.size() == 0) return;
     slot_time = block_start[schedule_blocks[0]] + SLOT_CYCLES * schedule_slot;
     if (cycle < slot_time + LATE_GUARD) return;
-    if (schedule_slot == 0) decide_optional(schedule_blocks[0]);
     for (int lane = 0; lane < 16; lane++) begin
       compute_slot(lane * 32 + schedule_slot, schedule_blocks[0], slot_time);
     end
@@ -579,24 +655,37 @@ module rc_tb;
   // --------------------------------------------------------------------------
   // Model: sample words and blocks
   // --------------------------------------------------------------------------
-  // A block whose half is written over before its slots begin is gone, and
-  // the blocks behind it move up.
-  function automatic void drop_overwritten(longint lost, longint when);
-    int     position;
-    longint next_start;
-    position = -1;
-    foreach (schedule_blocks[i]) if (schedule_blocks[i] == lost) position = i;
-    if (position < 0 || block_start[lost] <= when) return;
-    next_start = (position > 0) ? block_start[schedule_blocks[position - 1]] + BLOCK_CYCLES
-                                : block_start[lost];
-    schedule_blocks.delete(position);
-    last_block_start = next_start - BLOCK_CYCLES;
-    for (int i = position; i < schedule_blocks.size(); i++) begin
-      if (block_ready[schedule_blocks[i]] + 1 > next_start) next_start = block_ready[schedule_blocks[i]] + 1;
-      block_start[schedule_blocks[i]] = next_start;
-      last_block_start = next_start;
-      next_start       = next_start + BLOCK_CYCLES;
+  // The first word of block k overruns while block k-2 waits or the lanes
+  // are in the slots of block k-2 or an earlier one. The blocks before k that
+  // have not started are then lost, and the lanes take block k next.
+  function automatic void first_word(longint block, longint when);
+    bit     overrun;
+    longint kept [$];
+    overrun = 1'b0;
+    foreach (lane_blocks[i]) begin
+      if (lane_blocks[i] <= block - 2 && when < block_start[lane_blocks[i]] + SLOTS_END) overrun = 1'b1;
     end
+    if (!overrun) return;
+    overrun_count++;
+    if (verbose) $display("overrun at block %0d cycle %0d", block, when);
+    last_block_start = -NEVER;
+    foreach (lane_blocks[i]) begin
+      if (block_start[lane_blocks[i]] <= when) begin
+        kept.push_back(lane_blocks[i]);
+        last_block_start = block_start[lane_blocks[i]];
+      end else begin
+        if (block_start[lane_blocks[i]] < when + CHOICE_GUARD) begin
+          fail($sformatf("bench: block %0d starts in cycle %0d, too near the overrun of cycle %0d",
+                         lane_blocks[i], block_start[lane_blocks[i]], when));
+        end
+        if (verbose) $display("block %0d lost", lane_blocks[i]);
+        for (int j = schedule_blocks.size() - 1; j >= 0; j--) begin
+          if (schedule_blocks[j] == lane_blocks[i]) schedule_blocks.delete(j);
+        end
+        block_start.delete(lane_blocks[i]);
+      end
+    end
+    lane_blocks = kept;
   endfunction
 
   function automatic void word_taken(logic [63:0] word, longint when);
@@ -607,23 +696,17 @@ module rc_tb;
     block_samples[block % 8][64*index +: 64] = word;
     if (index == 0) begin
       block_first[block] = when;
-      if (block >= 2 && when < block_start[block - 2] + BLOCK_CYCLES) begin
-        overrun_count++;
-        block_overrun[block] = 1'b1;
-      end
+      if (block >= 2) first_word(block, when);
     end
     if (verbose && index == 63) $display("block %0d last word cycle %0d", block, when);
     if (index == 63) begin
-      if (block >= 2) drop_overwritten(block - 2, when);
-      if (block_overrun.exists(block) && block_start[block - 2] <= when) begin
-        block_optional[block] = 1'b1;
-        optional_blocks.push_back(block);
-      end
       block_ready[block] = when;
       block_start[block] = (when + 1 > last_block_start + BLOCK_CYCLES) ? when + 1
                                                                      : last_block_start + BLOCK_CYCLES;
       last_block_start = block_start[block];
       schedule_blocks.push_back(block);
+      while (lane_blocks.size() > 0 && block_start[lane_blocks[0]] + SLOTS_END < when) void'(lane_blocks.pop_front());
+      lane_blocks.push_back(block);
     end
     word_count++;
     forward_words.push_back(word);
@@ -645,6 +728,10 @@ module rc_tb;
     end
   endfunction
 
+  function automatic longint record_key(int channel, longint block);
+    return block * 512 + longint'(channel);
+  endfunction
+
   function automatic void record_arrived(logic [255:0] meas, longint when);
     int             channel;
     logic [15:0]    block16;
@@ -661,6 +748,8 @@ module rc_tb;
     channel = int'(meas[8:0]);
     block16 = meas[24:9];
     if (verbose) $display("record channel %0d block %0d cycle %0d", channel, block16, when);
+    if (records_labelled.exists(longint'(block16))) records_labelled[longint'(block16)]++;
+    else records_labelled[longint'(block16)] = 1;
 
     // records lost on the way
     while (expected[channel].size() > 0 && expected[channel][0].block[15:0] != block16) begin
@@ -704,8 +793,9 @@ module rc_tb;
           for (int i = 0; i < definite + k; i++) void'(engine_updates[channel].pop_front());
           if (entry.alternatives > 1) begin
             lane_state[channel] = entry.post[a];
-            if (entry.request[a][1]) expect_request(channel, entry.request[a][0], entry.block);
-            match_requests(channel);
+            if (entry.request[a][1]) begin
+              insert_request(channel, entry.request[a][0], entry.block, entry.slot_time + REQUEST_OFFSET);
+            end
           end
         end
       end
@@ -724,18 +814,16 @@ module rc_tb;
       for (int i = 0; i < definite; i++) void'(engine_updates[channel].pop_front());
       if (entry.alternatives > 1) begin
         lane_state[channel] = entry.post[0];
-        if (entry.request[0][1]) expect_request(channel, entry.request[0][0], entry.block);
-        match_requests(channel);
+        if (entry.request[0][1]) begin
+          insert_request(channel, entry.request[0][0], entry.block, entry.slot_time + REQUEST_OFFSET);
+        end
       end
     end
     if (found) begin
       if (records_matched_by_block.exists(entry.block)) records_matched_by_block[entry.block]++;
       else records_matched_by_block[entry.block] = 1;
     end
-    if (entry.block >= underrun_free_block && meas[31] === 1'b1) begin
-      fail($sformatf("channel %0d block %0d: chip underrun set in a block after the fills of its held requests",
-                     channel, entry.block));
-    end
+    record_underrun[record_key(channel, entry.block)] = meas[31];
     record_note.delete(channel);
     mark_lane(channel, entry.block, 1, meas[32]);
     records_kept++;
@@ -2192,36 +2280,68 @@ module rc_tb;
 
   // Channels leave a half in every slot while the chip request link is held:
   // six over the four lanes of cluster 0, seventeen over those of cluster 1,
-  // four in one lane of cluster 2 and all of cluster 3. Each channel makes one
-  // request a block.
-  localparam int     HOLD_BLOCKS  = 4;
+  // four in one lane of cluster 2 and all of cluster 3. A channel makes one
+  // request a block, so the held blocks leave 3 outstanding, the most that a
+  // channel keeps.
+  localparam int     HOLD_BLOCKS  = 3;
   localparam int     HOLD_SPACING = 170;
   localparam longint HOLD_RELEASE = 11_000;
   localparam longint HOLD_ANSWER  = 2_000;
 
+  // The link is then held again for four blocks at the legal rate, with only
+  // the lane of cluster 2 enabled. Three of its channels lose their fourth
+  // request and start again with a SETUP in the block after. The fourth, at
+  // half the code rate, makes two requests and loses none.
+  localparam int     LOSS_SLOW      = 291;
+  localparam longint LOSS_FIRST     = 4;
+  localparam int     LOSS_BLOCKS    = 6;
+  localparam int     LOSS_SPACING   = 161;
+  localparam longint LOSS_FEED      = 1_600;
+  localparam longint LOSS_SETTLE    = 300;
+  localparam longint LOSS_RELEASE   = 9_500;
+  localparam longint LOSS_RESTART   = 9_300;
+
   function automatic int requests_waiting();
     int count;
+    settle_requests();
     count = 0;
     for (int c = 0; c < 512; c++) count += requests_expected[c].size();
     return count;
   endfunction
 
+  function automatic void check_underrun(int channel, longint block, logic flag, string when);
+    longint key;
+    key = record_key(channel, block);
+    if (!record_underrun.exists(key)) begin
+      fail($sformatf("channel %0d block %0d, %s: no matching record", channel, block, when));
+    end else if (record_underrun[key] !== flag) begin
+      fail($sformatf("channel %0d block %0d, %s: chip underrun %b, expected %b",
+                     channel, block, when, record_underrun[key], flag));
+    end
+  endfunction
+
   task automatic run_request_hold();
     int              group [$];
-    int              made [512];
-    int              lost [512];
+    int              lossy [$];
     int              made_in_cluster [4];
     int              out_in_cluster [4];
+    int              matched_before [512];
     int              channel;
+    int              out;
     longint          released;
     longint          matched;
+    longint          loss_block;
+    longint          after_fills;
+    logic [63:0]     window;
+    lane_state_t     state;
     channel_config_t settings;
     chip_ready_mode = 2;
 
     group = '{0, 20, 40, 60, 80, 100};
     for (int k = 0; k < 17; k++) group.push_back(128 + 7 * k);
-    for (int k = 0; k < 4; k++) group.push_back(256 + 35 + 8 * k);
+    for (int k = 0; k < 4; k++) group.push_back(LOSS_SLOW + 8 * k);
     for (int k = 0; k < 128; k++) group.push_back(384 + k);
+    for (int k = 1; k < 4; k++) lossy.push_back(LOSS_SLOW + 8 * k);
     for (int k = 0; k < 4; k++) begin
       made_in_cluster[k] = 0;
       out_in_cluster[k]  = 0;
@@ -2241,13 +2361,13 @@ module rc_tb;
     requests_may_wait = 1'b1;
     feed_words(HOLD_BLOCKS * 64, HOLD_SPACING);
     wait_until(block_ready[longint'(HOLD_BLOCKS) - 1] + HOLD_RELEASE);
+    settle_requests();
     foreach (group[i]) begin
-      channel        = group[i];
-      made[channel]  = requests_expected[channel].size();
-      made_in_cluster[channel / 128] += made[channel];
-      if (made[channel] != HOLD_BLOCKS) begin
-        fail($sformatf("bench: channel %0d made %0d refill requests in the held blocks, expected %0d",
-                       channel, made[channel], HOLD_BLOCKS));
+      channel = group[i];
+      made_in_cluster[channel / 128] += requests_expected[channel].size();
+      if (requests_expected[channel].size() != HOLD_BLOCKS || requests_lost[channel] != 0) begin
+        fail($sformatf("bench: channel %0d kept %0d and lost %0d refill requests in the held blocks, expected %0d kept",
+                       channel, requests_expected[channel].size(), requests_lost[channel], HOLD_BLOCKS));
       end
     end
 
@@ -2256,9 +2376,8 @@ module rc_tb;
     released        = cycle;
     while (cycle < released + HOLD_ANSWER && requests_waiting() > 0) @(posedge clk_core);
     foreach (group[i]) begin
-      channel       = group[i];
-      lost[channel] = requests_expected[channel].size();
-      out_in_cluster[channel / 128] += made[channel] - lost[channel];
+      channel = group[i];
+      out_in_cluster[channel / 128] += HOLD_BLOCKS - requests_expected[channel].size();
     end
     for (int k = 0; k < 4; k++) begin
       if (out_in_cluster[k] != made_in_cluster[k]) begin
@@ -2268,51 +2387,176 @@ module rc_tb;
     end
     foreach (group[i]) begin
       channel = group[i];
-      if (lost[channel] > 0) begin
+      if (requests_expected[channel].size() > 0) begin
         fail($sformatf("%s: %0d of the channel's %0d requests made while chip_req_ready was low came out",
-                       missing_request(channel), made[channel] - lost[channel], made[channel]));
+                       missing_request(channel), HOLD_BLOCKS - requests_expected[channel].size(), HOLD_BLOCKS));
+        requests_matched[channel] += requests_expected[channel].size();
         requests_expected[channel].delete();
         requests_expected_block[channel].delete();
-        requests_matched[channel] += lost[channel];
       end
     end
     requests_may_wait = 1'b0;
 
-    // A written fill clears its half and the later fill of that half is
-    // dropped, so once every fill has landed no half is pending.
+    // Each fill answers the oldest request in turn, so every one is written
+    // and the window holds the last fill of each half.
     while (fill_queue.size() > 0) @(posedge clk_core);
     repeat (200) @(posedge clk_core);
     foreach (group[i]) begin
-      if (lost[group[i]] == 0 && settled_lane(group[i]).pending != 2'b00) begin
-        fail($sformatf("bench: channel %0d still pending after its fills", group[i]));
+      channel = group[i];
+      state   = settled_lane(channel);
+      window  = {chip_half(channel, 64 * fill_lap[channel][1] - 32),
+                 chip_half(channel, 64 * fill_lap[channel][0] - 64)};
+      if (state.refill.outstanding != 2'd0 || state.refill.lost) begin
+        fail($sformatf("model: channel %0d has %0d refill requests outstanding after their fills",
+                       channel, state.refill.outstanding));
+      end
+      if (state.chips !== window) begin
+        fail($sformatf("model: channel %0d window %h after its fills, expected %h", channel, state.chips, window));
+      end
+    end
+    foreach (group[i]) begin
+      if (group[i] % 128 == 0 || group[i] == LOSS_SLOW) begin
+        register_check(bank_address(group[i], 3, 0));
+        register_check(bank_address(group[i], 3, 1));
       end
     end
 
     // a block after the fills
-    underrun_free_block = longint'(HOLD_BLOCKS);
     feed_words(64, HOLD_SPACING);
+
+    // the next blocks at the legal rate, the first complete once block 3's
+    // slots are over
+    wait_until(block_start[longint'(HOLD_BLOCKS)] + LOSS_FEED);
+    branches_done = 0;
+    fork
+      begin
+        feed_words(LOSS_BLOCKS * 64, LOSS_SPACING);
+        branches_done++;
+      end
+    join_none
+
+    // Only the lane of cluster 2 stays enabled, its first channel at half the
+    // code rate. The SETUPs go in slot order, since a cluster applies one in
+    // several cycles and each must land before its channel's next slot.
+    wait_until(block_start[longint'(HOLD_BLOCKS)] + BLOCK_CYCLES + LOSS_SETTLE);
+    for (int slot = 0; slot < 32; slot++) begin
+      foreach (group[i]) begin
+        if (group[i] % 32 == slot && group[i] / 32 != LOSS_SLOW / 32) begin
+          send_command(setup_command(group[i], 12'd1, 2'd0, 1'b0));
+        end
+      end
+    end
+    send_command(command(OP_CODE_RATE, LOSS_SLOW, {16'd0, 32'h0800_0000 + 32'(97 * LOSS_SLOW)}));
+    chip_ready_mode   = 2;
+    requests_may_wait = 1'b1;
+
+    // The fourth request made while the link is held is lost.
+    loss_block = LOSS_FIRST + 3;
+    wait_block(loss_block);
+    wait_until(block_start[loss_block] + LOSS_RELEASE);
+    settle_requests();
+    foreach (lossy[i]) begin
+      channel = lossy[i];
+      if (requests_expected[channel].size() != 3 || requests_lost[channel] != 1) begin
+        fail($sformatf("bench: channel %0d kept %0d and lost %0d refill requests in four held blocks, expected 3 and 1",
+                       channel, requests_expected[channel].size(), requests_lost[channel]));
+      end
+    end
+    if (requests_expected[LOSS_SLOW].size() != 2 || requests_lost[LOSS_SLOW] != 0) begin
+      fail($sformatf("bench: channel %0d kept %0d and lost %0d refill requests in four held blocks, expected 2 and 0",
+                     LOSS_SLOW, requests_expected[LOSS_SLOW].size(), requests_lost[LOSS_SLOW]));
+    end
+    for (int c = 0; c < 512; c++) matched_before[c] = requests_matched[c];
+    chip_ready_mode = 0;
+    released        = cycle;
+    while (cycle < released + HOLD_ANSWER && requests_waiting() > 0) @(posedge clk_core);
+    requests_may_wait = 1'b0;
+    repeat (200) @(posedge clk_core);
+    foreach (lossy[i]) begin
+      channel = lossy[i];
+      out     = requests_matched[channel] - matched_before[channel] + requests_seen[channel].size();
+      if (out != 3) begin
+        fail($sformatf("channel %0d: %0d refill requests came out of the 4 made while chip_req_ready was low, expected 3",
+                       channel, out));
+      end
+    end
+
+    // The fills of a channel that lost a request are dropped.
+    while (fill_queue.size() > 0) @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
+    foreach (lossy[i]) begin
+      register_check(bank_address(lossy[i], 3, 0));
+      register_check(bank_address(lossy[i], 3, 1));
+    end
+
+    // new window and chips, then SETUP, between the slots of the next two blocks
+    wait_block(loss_block + 1);
+    wait_until(block_start[loss_block + 1] + LOSS_RESTART);
+    foreach (lossy[i]) begin
+      channel = lossy[i];
+      send_command(code_phase_command(channel, 32'd0, 6'd0, 6'd0));
+      send_command(chips_command(channel, 1'b0, chip_half(channel, 0)));
+      send_command(chips_command(channel, 1'b1, chip_half(channel, 32)));
+      send_command(setup_command(channel, 12'd1, 2'd0, 1'b1));
+      fill_lap[channel][0] = 1;
+      fill_lap[channel][1] = 1;
+    end
+    join_branches(1);
     drain();
-    matched = records_matched_by_block.exists(underrun_free_block) ? records_matched_by_block[underrun_free_block] : 0;
+
+    // records after the fills of the first hold
+    after_fills = longint'(HOLD_BLOCKS);
+    matched     = records_matched_by_block.exists(after_fills) ? records_matched_by_block[after_fills] : 0;
     if (matched != longint'(group.size())) begin
       fail($sformatf("block %0d after the fills: %0d of %0d records matched", HOLD_BLOCKS, matched, group.size()));
     end
+    foreach (group[i]) check_underrun(group[i], after_fills, 1'b0, "after the fills of its held requests");
+
+    // underrun from the lost request until the SETUP, and none after it
+    foreach (lossy[i]) begin
+      check_underrun(lossy[i], loss_block + 1, 1'b1, "after its fourth held request was lost, before a SETUP");
+      check_underrun(lossy[i], loss_block + 2, 1'b0, "after a SETUP with new chips");
+    end
+    check_underrun(LOSS_SLOW, loss_block + 1, 1'b0, "after the fills of its two held requests");
+    check_underrun(LOSS_SLOW, loss_block + 2, 1'b0, "after the fills of its two held requests");
   endtask
 
-  // Blocks 1 and 2 come at one word in 7 cycles, so block 2 writes over half
-  // 0 while block 0 is in its slots, one overrun. After four block times
-  // without a word, blocks 3 to 5 come at the legal rate.
-  localparam int     RECOVERY_SLOW  = 192;
-  localparam int     RECOVERY_FAST  = 7;
-  localparam int     RECOVERY_LEGAL = 161;
-  localparam longint RECOVERY_GAP   = 49_152;
-  localparam longint RECOVERY_LAST  = 5;
+  // Blocks 1 and 2 come at one word in 7 cycles, so block 2's first word
+  // arrives while block 0 is in its slots, one overrun that loses blocks 0
+  // and 1. After four block times without a word, blocks 3 to 6 come at the
+  // legal rate, then blocks 7 and 8 at one word in 7 cycles, a second overrun
+  // that loses blocks 6 and 7. From block 9 on first words come 10,304 cycles
+  // apart, which overruns nothing.
+  localparam int     RECOVERY_SLOW   = 192;
+  localparam int     RECOVERY_FAST   = 7;
+  localparam int     RECOVERY_LEGAL  = 161;
+  localparam longint RECOVERY_GAP    = 49_152;
+  localparam longint RECOVERY_SECOND = 6;
+  localparam longint RECOVERY_LAST   = 11;
+  localparam longint RECOVERY_ALIGN  = 1;
 
-  task automatic run_overrun_recovery();
-    int           group [$];
+  task automatic overrun_counters(int expected_count, string when);
     int           tag;
-    longint       matched;
     bit           answered;
     ring_answer_t answer;
+    for (int k = 0; k < 4; k++) begin
+      ring_start(1'b0, {3'(k), 13'h1004}, 32'h0, tag);
+      ring_wait(tag, 400, answer, answered);
+      if (!answered) begin
+        fail($sformatf("no ring answer to the overrun counter of cluster %0d", k));
+      end else if (answer.header[25] !== 1'b0 || answer.data !== 32'(expected_count)) begin
+        fail($sformatf("cluster %0d overrun counter reads %0d %s, expected %0d", k, answer.data, when,
+                       expected_count));
+      end
+    end
+  endtask
+
+  task automatic run_overrun_recovery();
+    int     group [$];
+    longint matched;
+    longint apart;
+    bit     lost;
+    bit     overrun_in_slots;
     group = '{0, 31, 64, 200, 300, 511};
     setup_group(group, 12'd1, 1);
     write_shape(4'b0001);
@@ -2320,31 +2564,52 @@ module rc_tb;
     feed_words(64, RECOVERY_SLOW);
     feed_words(2 * 64, RECOVERY_FAST);
     wait_until(block_ready[2] + RECOVERY_GAP);
-    feed_words(int'(RECOVERY_LAST - 2) * 64, RECOVERY_LEGAL);
+    branches_done = 0;
+    fork
+      begin
+        feed_words(int'(RECOVERY_SECOND - 2) * 64, RECOVERY_LEGAL);
+        feed_words(2 * 64, RECOVERY_FAST);
+        wait_until(block_first[RECOVERY_SECOND + 2] + BLOCK_CYCLES - RECOVERY_ALIGN);
+        feed_words(int'(RECOVERY_LAST - RECOVERY_SECOND - 2) * 64, RECOVERY_LEGAL);
+        branches_done++;
+      end
+    join_none
+    wait_block(RECOVERY_SECOND - 1);
+    if (overrun_count != 1) fail($sformatf("bench: %0d overruns in the model, expected 1", overrun_count));
+    overrun_counters(1, "after one overrun");
+    join_branches(1);
     drain();
 
-    // Block 0 may read block 2's samples in the slots after the overwrite,
-    // and block 2 may go unprocessed. Every other block comes whole.
-    for (longint block = 0; block <= RECOVERY_LAST; block++) begin
-      matched = records_matched_by_block.exists(block) ? records_matched_by_block[block] : 0;
-      if (block == 2 && matched == 0) continue;
-      if (matched != longint'(group.size())) begin
-        fail($sformatf("block %0d%s: %0d of %0d records came out in order, labelled %0d and formed from its samples",
-                       block, (block > 2) ? ", at the legal rate after the overrun" : "",
-                       matched, group.size(), block));
+    // first words after the second overrun
+    for (longint block = RECOVERY_SECOND + 3; block <= RECOVERY_LAST; block++) begin
+      apart = block_first[block] - block_first[block - 1];
+      if (apart < BLOCK_CYCLES || apart > BLOCK_CYCLES + 8) begin
+        fail($sformatf("bench: block %0d's first word %0d cycles after block %0d's", block, apart, block - 1));
       end
     end
 
-    if (overrun_count != 1) fail($sformatf("bench: %0d overruns in the model, expected 1", overrun_count));
-    for (int k = 0; k < 4; k++) begin
-      ring_start(1'b0, {3'(k), 13'h1004}, 32'h0, tag);
-      ring_wait(tag, 400, answer, answered);
-      if (!answered) begin
-        fail($sformatf("no ring answer to the overrun counter of cluster %0d", k));
-      end else if (answer.header[25] !== 1'b0 || answer.data !== 32'd1) begin
-        fail($sformatf("cluster %0d overrun counter reads %0d after one overrun, expected 1", k, answer.data));
+    // A lost block gives no records, except the one in its slots, whose later
+    // slots read the samples of the block that overran it. Every other block
+    // comes whole, in order, labelled and formed from its own samples.
+    for (longint block = 0; block <= RECOVERY_LAST; block++) begin
+      overrun_in_slots = block == 0 || block == RECOVERY_SECOND;
+      lost             = block == 1 || block == RECOVERY_SECOND + 1;
+      matched          = records_matched_by_block.exists(block) ? records_matched_by_block[block] : 0;
+      if (lost) begin
+        if (records_labelled.exists(block)) begin
+          fail($sformatf("block %0d, lost to an overrun, gave %0d records", block, records_labelled[block]));
+        end
+      end else if (overrun_in_slots && matched != longint'(group.size())) begin
+        fail($sformatf("block %0d, in its slots at an overrun: %0d of %0d records came out in order, labelled %0d, the later ones formed from block %0d's samples",
+                       block, matched, group.size(), block, block + 2));
+      end else if (matched != longint'(group.size())) begin
+        fail($sformatf("block %0d: %0d of %0d records came out in order, labelled %0d and formed from its own samples",
+                       block, matched, group.size(), block));
       end
     end
+
+    if (overrun_count != 2) fail($sformatf("bench: %0d overruns in the model, expected 2", overrun_count));
+    overrun_counters(2, "after a second overrun and legal input after it");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2788,7 +3053,6 @@ module rc_tb;
     seed                = 7;
     drops_allowed       = 1'b0;
     requests_may_wait   = 1'b0;
-    underrun_free_block = NEVER;
     meas_ready_mode     = 0;
     chip_ready_mode     = 0;
     sample_mode         = 0;
@@ -2840,11 +3104,14 @@ module rc_tb;
     end
     model_reset();
     void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("shown=%d", shown_limit)) shown_limit = 40;
     verbose = $test$plusargs("verbose");
 
     case (test_name)
       "workload":     watchdog_cycles = 120_000;
       "integrations": watchdog_cycles = 260_000;
+      "request_hold",
+      "overrun_recovery": watchdog_cycles = 220_000;
       default:        watchdog_cycles = 160_000;
     endcase
 
@@ -2867,6 +3134,7 @@ module rc_tb;
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     reconcile_drops();
+    settle_requests();
     for (int c = 0; c < 512; c++) begin
       if (requests_expected[c].size() > 0) fail(missing_request(c));
       if (requests_seen[c].size() > 0) fail($sformatf("channel %0d unexpected refill request", c));
