@@ -29,32 +29,32 @@ rc_cluster-r2,timed_endpoints,51652
 rc_cluster-r2,wire_length_um,566732
 rc_engine-r1,bench_channel_samples_per_kcycle,21333
 rc_engine-r1,bench_forward_latency_cycles,5
-rc_engine-r1,cell_area_um2,5335.04
+rc_engine-r1,cell_area_um2,5293.49
 rc_engine-r1,core_area_um2,24327.8
 rc_engine-r1,die_area_um2,24390.6
 rc_engine-r1,excepted_endpoints,16
 rc_engine-r1,exceptions,4
-rc_engine-r1,hold_slack_ns,0.006788
+rc_engine-r1,hold_slack_ns,0.005725
 rc_engine-r1,period_ns,0.6788
-rc_engine-r1,power_mw,57.1241
-rc_engine-r1,setup_slack_ns,0.006966
-rc_engine-r1,synth_cells,29395
-rc_engine-r1,timed_endpoints,31096
-rc_engine-r1,wire_length_um,269727
+rc_engine-r1,power_mw,56.6971
+rc_engine-r1,setup_slack_ns,0.013058
+rc_engine-r1,synth_cells,29377
+rc_engine-r1,timed_endpoints,31100
+rc_engine-r1,wire_length_um,272196
 rc_engine-r2,bench_channel_samples_per_kcycle,21333
 rc_engine-r2,bench_forward_latency_cycles,5
-rc_engine-r2,cell_area_um2,5300.4
+rc_engine-r2,cell_area_um2,5279.33
 rc_engine-r2,core_area_um2,22695.5
 rc_engine-r2,die_area_um2,22758.3
 rc_engine-r2,excepted_endpoints,16
 rc_engine-r2,exceptions,4
-rc_engine-r2,hold_slack_ns,0.007434
+rc_engine-r2,hold_slack_ns,0.006344
 rc_engine-r2,period_ns,0.6788
-rc_engine-r2,power_mw,56.7996
-rc_engine-r2,setup_slack_ns,0.015235
-rc_engine-r2,synth_cells,29395
-rc_engine-r2,timed_endpoints,31096
-rc_engine-r2,wire_length_um,271302
+rc_engine-r2,power_mw,56.7877
+rc_engine-r2,setup_slack_ns,0.021505
+rc_engine-r2,synth_cells,29377
+rc_engine-r2,timed_endpoints,31100
+rc_engine-r2,wire_length_um,270957
 rhone_corr-r1,bench_channel_samples_per_kcycle,21333
 rhone_corr-r1,bench_forward_latency_cycles,5
 rhone_corr-r1,cell_area_um2,2864.1
