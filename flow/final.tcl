@@ -19,6 +19,28 @@ if {[info exists routed_setup_margin]} {
 run_hook routed
 
 # -----------------------------------------------------------------------------
+# Routed ECO
+# -----------------------------------------------------------------------------
+# Threshold swaps that a level's settings list as instance and cell
+# (routed_swaps), for paths that the sign-off timer finds short where this
+# flow's timer does not. A swap keeps the footprint and pins, so no wire moves.
+if {[info exists routed_swaps]} {
+    foreach {instance master} $routed_swaps {
+        set inst [$block findInst $instance]
+        if {$inst eq "NULL"} {
+            error "routed ECO: no instance $instance"
+        }
+        set old [$inst getMaster]
+        set new [[ord::get_db] findMaster $master]
+        if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+            error "routed ECO: $master does not keep the footprint of [$old getName]"
+        }
+        replace_cell [get_cells $instance] $master
+        puts "routed ECO: $instance [$old getName] -> $master"
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Fill and checks
 # -----------------------------------------------------------------------------
 # Fillers of every threshold, so that each gap takes its neighbours' implant
