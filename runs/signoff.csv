@@ -1,18 +1,18 @@
 name,figure,value
 rc_cluster-r1,bench_channel_samples_per_kcycle,21333
 rc_cluster-r1,bench_forward_latency_cycles,5
-rc_cluster-r1,cell_area_um2,9215.19
+rc_cluster-r1,cell_area_um2,9456.73
 rc_cluster-r1,core_area_um2,29118.8
 rc_cluster-r1,die_area_um2,29194
 rc_cluster-r1,excepted_endpoints,16
 rc_cluster-r1,exceptions,4
-rc_cluster-r1,hold_slack_ns,0.00504
+rc_cluster-r1,hold_slack_ns,0.00454
 rc_cluster-r1,period_ns,0.6788
-rc_cluster-r1,power_mw,71.1494
-rc_cluster-r1,setup_slack_ns,0.000459
-rc_cluster-r1,synth_cells,49908
-rc_cluster-r1,timed_endpoints,51652
-rc_cluster-r1,wire_length_um,598258
+rc_cluster-r1,power_mw,72.7549
+rc_cluster-r1,setup_slack_ns,0.006659
+rc_cluster-r1,synth_cells,51958
+rc_cluster-r1,timed_endpoints,53968
+rc_cluster-r1,wire_length_um,599039
 rc_cluster-r2,bench_channel_samples_per_kcycle,21333
 rc_cluster-r2,bench_forward_latency_cycles,5
 rc_cluster-r2,cell_area_um2,9245.54
