@@ -1245,18 +1245,37 @@ fills are held. One channel is then given a new satellite (CODE_PHASE, two
 CHIPS and SETUP), one is disabled by SETUP, and the third goes through a core
 reset, all before their fills arrive. Every late fill must be dropped, so each
 window holds the chips last commanded, in the design and in the model, and the
-new satellite's next record matches the model. The cluster's configuration
-also runs ``t5`` and ``overruns``, and the top's ``t5``, as extra runs of the
-same testbench.
+new satellite's next record matches the model.
+
+Four runs hold the faults repaired after release 1.0. ``request_hold`` holds
+``chip_req_ready`` low for three blocks while 155 channels over the four
+clusters request a half in every block, and checks that every request comes
+out once and in order and that the windows end with the last fill of each
+half. It then holds the link for a fourth request in one lane, which must be
+lost with the chip-underrun flag set until a SETUP. ``overrun_recovery`` feeds
+the overrun of review finding T9, a pause and three blocks at the legal rate,
+then a second burst followed by first words exactly 10,304 cycles apart, and
+checks the blocks that plan section 3.3 gives up, every other record and
+each overrun counter. ``ring_reset_write`` cuts 128 ring writes to a shape
+table word, a cluster bank word and a read-only register by a core reset 1
+to 162 cycles after the header, and reads each word back: an error answer
+must leave the old value and a done answer the new one. ``setup_collision``
+meets 96 ring accesses of the estimator state and the shape table with a
+SETUP of another channel, and 12 with LOOP or WEIGHTS, and checks every
+record against the model. The cluster's configuration runs ``t5``,
+``overruns``, ``request_hold`` and ``overrun_recovery``, the engine's
+``ring_reset_write`` and ``setup_collision``, and the top's ``t5``,
+``ring_reset_write`` and ``setup_collision``, as extra runs of the same
+testbench.
 
 Some runs also hold cases that the mutant check showed to be untested. The
 refill run feeds its words in pairs on consecutive cycles, so that each
 cluster's sample queue holds two, and releases the held fills of every cluster,
 seven back to back for each. The backpressure run stalls the measurement link
 until a record waits in the engine's front slot while its queue slot takes a
-record of a later block. The commands run sends a command in the compute phase
-of the slot before its channel's, and SETUP commands that meet the swap-in of a
-channel with another integration length. The integrations run has an L1C pilot
+record of a later block and another signal type. The commands run sends a
+command in the compute phase of the slot before its channel's, and SETUP
+commands that meet the swap-in of a channel with another integration length. The integrations run has an L1C pilot
 whose narrow early tap leaves a BOC(6,1) chip between the two samples of a
 pair, with a prompt large enough that the discriminator shows that tap.
 
