@@ -15,18 +15,18 @@ rc_cluster-r1,timed_endpoints,53968
 rc_cluster-r1,wire_length_um,599039
 rc_cluster-r2,bench_channel_samples_per_kcycle,21333
 rc_cluster-r2,bench_forward_latency_cycles,5
-rc_cluster-r2,cell_area_um2,9245.54
+rc_cluster-r2,cell_area_um2,9517.09
 rc_cluster-r2,core_area_um2,27165
 rc_cluster-r2,die_area_um2,27240.2
 rc_cluster-r2,excepted_endpoints,16
 rc_cluster-r2,exceptions,4
-rc_cluster-r2,hold_slack_ns,0.008184
+rc_cluster-r2,hold_slack_ns,0.007205
 rc_cluster-r2,period_ns,0.6788
-rc_cluster-r2,power_mw,70.9874
-rc_cluster-r2,setup_slack_ns,0.003026
-rc_cluster-r2,synth_cells,49908
-rc_cluster-r2,timed_endpoints,51652
-rc_cluster-r2,wire_length_um,566732
+rc_cluster-r2,power_mw,72.5731
+rc_cluster-r2,setup_slack_ns,0.003886
+rc_cluster-r2,synth_cells,51958
+rc_cluster-r2,timed_endpoints,53968
+rc_cluster-r2,wire_length_um,595704
 rc_engine-r1,bench_channel_samples_per_kcycle,21333
 rc_engine-r1,bench_forward_latency_cycles,5
 rc_engine-r1,cell_area_um2,5293.49
