@@ -40,6 +40,41 @@ if {[info exists routed_swaps]} {
     }
 }
 
+# An input port must meet a buffer or an inverter before any other logic.
+# Timing repair before routing may take out the buffer of a port with slack
+# to spare, so such a port gets a buffer at its pin again here, and the
+# router wires the new nets around the existing ones.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $::env(CLOCKS)} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set load [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ![string match {BUF*} $load] && ![string match {INV*} $load]} {
+            lappend unbuffered $bterm
+            break
+        }
+    }
+}
+if {[llength $unbuffered]} {
+    global_route -start_incremental
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    foreach bterm $unbuffered {
+        set box   [$bterm getBBox]
+        set x     [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
+        set y     [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
+        set index [string map {[ _ ] {}} [$bterm getName]]
+        set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] \
+            -location [list $x $y] -buffer_name eco_${index}_buffer -net_name eco_${index}_net]
+        puts "routed ECO: buffer at [$bterm getName]"
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+}
+
 # -----------------------------------------------------------------------------
 # Fill and checks
 # -----------------------------------------------------------------------------
