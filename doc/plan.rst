@@ -1308,9 +1308,12 @@ top      claim of a cluster's dump buffer        the record merge grants a clust
                                                  claim
 top      bit 6 of ``around`` stuck at 1 in the   for window bit 7, ``around`` is at least
          ``>= 33`` compare of the code NCO       36, so the compare holds either way
-top      ``request_tag`` of the ring node, two   the busy level keeps every late
-         mutants                                 acknowledge out (review finding S6), so
-                                                 the tag never decides
+top      ``request_tag`` of the ring node, two   the bridge copies the tag on each accept,
+         mutants                                 and a performed write needs the accept of
+                                                 the request still up, so the tags agree
+                                                 wherever they are compared, and the busy
+                                                 level keeps every late acknowledge out
+                                                 (review finding S6)
 top      test enable of a lane clock gate        a lane changes only on a load or a
          stuck at 1                              sample, so its clock running while it
                                                  waits changes nothing
