@@ -42,8 +42,11 @@ if {[info exists routed_swaps]} {
 
 # An input port must meet a buffer or an inverter before any other logic.
 # Timing repair before routing may take out the buffer of a port with slack
-# to spare, so such a port gets a buffer at its pin again here, and the
-# router wires the new nets around the existing ones.
+# to spare, so such a port gets a buffer again here, and the router wires
+# the new nets around the existing ones. The buffer stands at the pin and
+# drives the whole wire to the loads, so it is a strong LVT one: a BUFx4 at
+# the pin cost 20 ps of setup, and halfway to the loads 28 ps, since the
+# port's weak driver then charged half the wire.
 set unbuffered {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -66,9 +69,9 @@ if {[llength $unbuffered]} {
         set x     [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
         set y     [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
         set index [string map {[ _ ] {}} [$bterm getName]]
-        set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] \
+        set_dont_touch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[$bterm getNet] getName] \
             -location [list $x $y] -buffer_name eco_${index}_buffer -net_name eco_${index}_net]
-        puts "routed ECO: buffer at [$bterm getName]"
+        puts [format "routed ECO: buffer at %s, placed at %.1f %.1f um" [$bterm getName] $x $y]
     }
     detailed_placement
     global_route -end_incremental
