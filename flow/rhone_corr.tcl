@@ -66,6 +66,20 @@ set hold_margin     10
 # extracted wires therefore aims 20 ps above it.
 set routed_setup_margin 20
 
+# Routed ECO of the second revision: flat timing of the whole hierarchy
+# finds hold 2.1 ps short at meas_data[16], and 1.3, 0.9 and 0.2 ps at bits
+# 39, 6 and 43, whose last cells launch early against the partitions' clock.
+# Each takes the RVT cell of the same footprint (the top's own hold rises
+# 2.5 to 6.1 ps and setup keeps more than 114 ps).
+if {$revision == 2} {
+    set routed_swaps {
+        _11820_ INVx1_ASAP7_75t_R
+        _11843_ INVx2_ASAP7_75t_R
+        _11810_ INVx2_ASAP7_75t_R
+        _11847_ INVx2_ASAP7_75t_R
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Placement and routing
 # -----------------------------------------------------------------------------
