@@ -267,11 +267,17 @@ reason = "the request's address, write data and tag, and the acknowledge's read 
 # Bench
 # -----------------------------------------------------------------------------
 # Runs that the design's own list leaves out: late chip fills, ring writes cut
-# by a core reset, and ring accesses of the engine that meet a command. They
-# are built from the files of the design's bench.
+# by a core reset, ring accesses of the engine that meet a command, and chip
+# requests held while the chip-request link is not ready. They are built from
+# the files of the design's bench.
 [[extra_bench]]
 top      = "rc_tb"
-plusargs = ["+test=t5", "+test=ring_reset_write", "+test=setup_collision"]
+plusargs = [
+    "+test=t5",
+    "+test=ring_reset_write",
+    "+test=setup_collision",
+    "+test=request_hold",
+]
 files    = [
     "model/rc_model_pkg.sv",
     "tb/rc_tb_pkg.sv",
