@@ -72,16 +72,16 @@ rhone_corr-r1,timed_endpoints,17196
 rhone_corr-r1,wire_length_um,401607
 rhone_corr-r2,bench_channel_samples_per_kcycle,21333
 rhone_corr-r2,bench_forward_latency_cycles,5
-rhone_corr-r2,cell_area_um2,2872.49
+rhone_corr-r2,cell_area_um2,2817.38
 rhone_corr-r2,core_area_um2,163094
 rhone_corr-r2,die_area_um2,163496
 rhone_corr-r2,excepted_endpoints,328
 rhone_corr-r2,exceptions,12
-rhone_corr-r2,hold_slack_ns,0.00959
+rhone_corr-r2,hold_slack_ns,0.010152
 rhone_corr-r2,max_delays_ns,0.6788
 rhone_corr-r2,period_ns,0.6788
-rhone_corr-r2,power_mw,351.534
-rhone_corr-r2,setup_slack_ns,0.017054
-rhone_corr-r2,synth_cells,11310
-rhone_corr-r2,timed_endpoints,17196
-rhone_corr-r2,wire_length_um,396932
+rhone_corr-r2,power_mw,357.95
+rhone_corr-r2,setup_slack_ns,0.019526
+rhone_corr-r2,synth_cells,10901
+rhone_corr-r2,timed_endpoints,17224
+rhone_corr-r2,wire_length_um,399521
