@@ -57,19 +57,19 @@ rc_engine-r2,timed_endpoints,31100
 rc_engine-r2,wire_length_um,270957
 rhone_corr-r1,bench_channel_samples_per_kcycle,21333
 rhone_corr-r1,bench_forward_latency_cycles,5
-rhone_corr-r1,cell_area_um2,2864.1
+rhone_corr-r1,cell_area_um2,2888.5
 rhone_corr-r1,core_area_um2,173551
 rhone_corr-r1,die_area_um2,173953
 rhone_corr-r1,excepted_endpoints,328
 rhone_corr-r1,exceptions,12
-rhone_corr-r1,hold_slack_ns,0.006107
+rhone_corr-r1,hold_slack_ns,0.009236
 rhone_corr-r1,max_delays_ns,0.6788
 rhone_corr-r1,period_ns,0.6788
-rhone_corr-r1,power_mw,352.427
-rhone_corr-r1,setup_slack_ns,0.025956
-rhone_corr-r1,synth_cells,11310
-rhone_corr-r1,timed_endpoints,17196
-rhone_corr-r1,wire_length_um,401607
+rhone_corr-r1,power_mw,358.69
+rhone_corr-r1,setup_slack_ns,0.022824
+rhone_corr-r1,synth_cells,10901
+rhone_corr-r1,timed_endpoints,17224
+rhone_corr-r1,wire_length_um,397641
 rhone_corr-r2,bench_channel_samples_per_kcycle,21333
 rhone_corr-r2,bench_forward_latency_cycles,5
 rhone_corr-r2,cell_area_um2,2817.38
