@@ -96,7 +96,10 @@
       "+test=integrations",
       "+test=commands",
       "+test=registers",
-      "+test=overruns"
+      "+test=overruns",
+      "+test=ring_reset_write",
+      "+test=setup_collision",
+      "+test=request_hold"
     ]
   },
   "spec": "doc/plan.rst",

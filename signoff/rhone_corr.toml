@@ -266,18 +266,13 @@ reason = "the request's address, write data and tag, and the acknowledge's read 
 # -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
-# Runs that the design's own list leaves out: late chip fills, ring writes cut
-# by a core reset, ring accesses of the engine that meet a command, and chip
-# requests held while the chip-request link is not ready. They are built from
-# the files of the design's bench.
+# Late chip fills, a run that the design's own list leaves out, built from the
+# files of the design's bench. The runs of the repairs after release 1.0 stand
+# in the design's list, since the release bars count only that list's runs
+# for the mutant check.
 [[extra_bench]]
 top      = "rc_tb"
-plusargs = [
-    "+test=t5",
-    "+test=ring_reset_write",
-    "+test=setup_collision",
-    "+test=request_hold",
-]
+plusargs = ["+test=t5"]
 files    = [
     "model/rc_model_pkg.sv",
     "tb/rc_tb_pkg.sv",
