@@ -19,9 +19,9 @@ synthesis at full size (run record 003), which replace the plan's figures.
 =========  ==============  ================================  ===========  ===========  ======
 Level      Module          Instances                         Planned      Synthesized  SRAMs
 =========  ==============  ================================  ===========  ===========  ======
-top        ``rhone_corr``  1                                 25,000       11,354       0
-cluster    ``rc_cluster``  ``u_cluster0`` to ``u_cluster3``  58,000 each  49,612 each  9 each
-engine     ``rc_engine``   ``u_engine``                      40,000       29,402       7
+top        ``rhone_corr``  1                                 25,000       10,906       0
+cluster    ``rc_cluster``  ``u_cluster0`` to ``u_cluster3``  58,000 each  51,967 each  9 each
+engine     ``rc_engine``   ``u_engine``                      40,000       29,384       7
 =========  ==============  ================================  ===========  ===========  ======
 
 The sizing parameter ``LANES`` (package ``rc_pkg``) sets the lanes of a
@@ -29,7 +29,7 @@ cluster. It is 4, the top of its range, which gives 32 channels a lane and
 512 channels in all. Every level synthesizes below its planned size with
 ``LANES`` at 4, so the planned sizes above are corrected to the synthesized
 ones. The clock tree, the hold buffers and repair bring the placed cells of
-the final layouts to about 62,400 a cluster, 34,800 in the engine and
+the final layouts to about 61,000 a cluster, 33,500 in the engine and
 300,000 over the whole array.
 
 Channel ``c`` (0 to 511) lives in cluster ``c[8:7]``, lane ``c[6:5]`` and
@@ -1264,9 +1264,10 @@ meets 96 ring accesses of the estimator state and the shape table with a
 SETUP of another channel, and 12 with LOOP or WEIGHTS, and checks every
 record against the model. The cluster's configuration runs ``t5``,
 ``overruns``, ``request_hold`` and ``overrun_recovery``, the engine's
-``ring_reset_write`` and ``setup_collision``, and the top's ``t5``,
-``ring_reset_write`` and ``setup_collision``, as extra runs of the same
-testbench.
+``ring_reset_write`` and ``setup_collision``, and the top's ``t5``, as
+extra runs of the same testbench. The top's own list holds
+``ring_reset_write``, ``setup_collision`` and ``request_hold``, since a
+release counts only that list for the mutant check.
 
 Some runs also hold cases that the mutant check showed to be untested. The
 refill run feeds its words in pairs on consecutive cycles, so that each

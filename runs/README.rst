@@ -116,6 +116,37 @@ S35   rc_cluster   2     sign-off     +3.0 ps    0          +8.2 ps    n/a      
 S36   rc_engine    2     sign-off     +15.2 ps   0          +7.4 ps    n/a       0      5,300       012
 S37   rhone_corr   1     sign-off     +26.0 ps   0          +6.1 ps    n/a       0      2,864       012
 S38   rhone_corr   2     sign-off     +17.1 ps   0          +9.6 ps    n/a       0      2,872       012
+F31   rc_cluster   1     final        +4.5 ps    0          +5.9 ps    1,855     0      9,567       013
+F32   rc_engine    1     final        +11.4 ps   0          +5.8 ps    1         0      5,391       013
+F33   rc_cluster   2     final        +2.0 ps    0          +7.7 ps    259       0      9,621       013
+F34   rc_engine    2     final        +12.0 ps   0          +7.0 ps    8         0      5,371       013
+F35   rhone_corr   1     final        +23.2 ps   0          +8.0 ps    1         0      3,161       013
+F36   rhone_corr   2     final        +25.0 ps   0          +9.8 ps    15        0      3,220       013
+R19   rc_engine    1     record       +13.1 ps   0          +5.7 ps    n/a       n/a    5,293       013
+R20   rc_engine    2     record       +21.5 ps   0          +6.3 ps    n/a       n/a    5,279       013
+R21   rc_cluster   1     record       +6.7 ps    0          +4.5 ps    n/a       n/a    9,457       013
+R22   rc_cluster   2     record       -0.45 ps   -0.45 ps   +7.2 ps    n/a       n/a    9,517       013
+S39   rc_engine    1     sign-off     +13.1 ps   0          +5.7 ps    n/a       0      5,293       013
+S40   rc_engine    2     sign-off     +21.5 ps   0          +6.3 ps    n/a       0      5,279       013
+F37   rc_cluster   2     final        +2.0 ps    0          +7.7 ps    259       0      9,621       013
+R23   rc_cluster   2     record       +3.9 ps    0          +7.2 ps    n/a       n/a    9,517       013
+F38   rhone_corr   2     final        +21.6 ps   0          +10.3 ps   9         0      3,114       013
+S41   rc_cluster   1     sign-off     n/a        n/a        n/a        n/a       0      9,457       013
+S42   rc_cluster   2     sign-off     +3.9 ps    0          +7.2 ps    n/a       0      9,517       013
+F39   rc_cluster   1     final        +4.5 ps    0          +5.9 ps    1,855     0      9,568       013
+F40   rhone_corr   2     final        +21.6 ps   0          +10.3 ps   9         0      3,114       013
+F41   rhone_corr   1     final        +21.1 ps   0          +9.9 ps    1         0      3,203       013
+F42   rhone_corr   1     final        +24.9 ps   0          +9.9 ps    1         0      3,203       013
+S43   rc_cluster   1     sign-off     +6.7 ps    0          +4.5 ps    n/a       0      9,457       013
+S44   rc_cluster   2     sign-off     +3.9 ps    0          +7.2 ps    n/a       0      9,517       013
+S45   rc_engine    1     sign-off     +13.1 ps   0          +5.7 ps    n/a       0      5,294       013
+S46   rc_engine    2     sign-off     +21.5 ps   0          +6.3 ps    n/a       0      5,279       013
+R24   rhone_corr   2     record       +19.5 ps   0          +10.2 ps   n/a       n/a    2,817       013
+R25   rhone_corr   1     record       +22.8 ps   0          +9.2 ps    n/a       n/a    2,889       013
+S47   rhone_corr   1     sign-off     +22.8 ps   0          +9.2 ps    n/a       0      2,889       013
+S48   rhone_corr   2     sign-off     +19.5 ps   0          +10.2 ps   n/a       0      2,817       013
+S49   rhone_corr   1     sign-off     +22.8 ps   0          +9.2 ps    n/a       0      2,889       013
+S50   rhone_corr   2     sign-off     +19.5 ps   0          +10.2 ps   n/a       0      2,817       013
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -178,6 +209,26 @@ S33 to S38 are the whole runs of ``make signoff RELEASE=1`` in one piece
 on a clean checkout of ``cee0977`` (record 012), each SIGNOFF PASS with the
 release bars and the ``lock`` check; the partitions' figures equal record
 011's and the tops' those of R17 and R18.
+
+F31 to F36 are the layouts of the repaired RTL (record 013), built in the
+work tree at 4 threads. R19 to R22 are the sign-off command's record runs
+of the figure checks on the partitions; R22 failed setup by 0.45 ps at the
+cluster's ``cmd_data[29]``, which the routed ECO of F37 mends (a threshold
+swap of one port buffer; the routed database before it equals F33's), and
+R23 renewed the timing and power figures on F37. F38 is the second
+revision's top on F37. S39 and S40 are the engines' whole runs on
+``b444f02``. S41, the first revision's cluster on ``7b82ad7``, failed the
+electrical check at two unbuffered input ports, and S42, the second
+revision's cluster on ``600e0c3``, passed. The machine that held the build
+folder of those runs was then shut down and the folder lost. The flow built
+every level again at 4 threads: the partitions of F32 to F34 and F37 came
+out with the same final figures, F39 is the first revision's cluster with
+the port buffers of the final stage, F40 and F42 the tops with their routed
+ECOs, and F41 the first revision's top before its ECO. R24 and R25 wrote the
+tops' figures. S43 to S50 are the whole runs with the release bars and the
+``lock`` check: the partitions on ``1a5d2a8``, each SIGNOFF PASS, the tops
+on ``1939c73`` (S47, S48), which failed only the mutant check, and on
+``fab035f`` (S49, S50), each SIGNOFF PASS with 30 checks.
 
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
