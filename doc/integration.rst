@@ -155,8 +155,9 @@ section 1. The block is node 5 of the chip's register ring.
 
 The chip's code-chip refill source must answer the requests of each channel
 in order. It must drop the requests taken before the channel is given a new
-satellite and those taken before a core reset. The block drops a fill for a
-half that is no longer pending, but once the channel has requested the same
+satellite and those taken before a core reset. The block drops a fill that
+does not answer the channel's oldest outstanding request (interface
+specification, section 4), but once the channel has requested the same
 half again a late fill would be written into the new window.
 
 5. Resets
