@@ -147,6 +147,12 @@ S47   rhone_corr   1     sign-off     +22.8 ps   0          +9.2 ps    n/a      
 S48   rhone_corr   2     sign-off     +19.5 ps   0          +10.2 ps   n/a       0      2,817       013
 S49   rhone_corr   1     sign-off     +22.8 ps   0          +9.2 ps    n/a       0      2,889       013
 S50   rhone_corr   2     sign-off     +19.5 ps   0          +10.2 ps   n/a       0      2,817       013
+S51   rc_cluster   1     sign-off     +6.7 ps    0          +4.5 ps    n/a       0      9,457       014
+S52   rc_engine    1     sign-off     +13.1 ps   0          +5.7 ps    n/a       0      5,293       014
+S53   rc_cluster   2     sign-off     +3.9 ps    0          +7.2 ps    n/a       0      9,517       014
+S54   rc_engine    2     sign-off     +21.5 ps   0          +6.3 ps    n/a       0      5,279       014
+S55   rhone_corr   1     sign-off     +22.8 ps   0          +9.2 ps    n/a       0      2,889       014
+S56   rhone_corr   2     sign-off     +19.5 ps   0          +10.2 ps   n/a       0      2,817       014
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -229,6 +235,10 @@ tops' figures. S43 to S50 are the whole runs with the release bars and the
 ``lock`` check: the partitions on ``1a5d2a8``, each SIGNOFF PASS, the tops
 on ``1939c73`` (S47, S48), which failed only the mutant check, and on
 ``fab035f`` (S49, S50), each SIGNOFF PASS with 30 checks.
+S51 to S56 are the whole runs of ``make signoff RELEASE=1`` in one piece
+on a clean checkout of ``37f40c7`` (record 014), each SIGNOFF PASS with the
+release bars and the ``lock`` check; the layouts equal those of record 013,
+and the figures those of S43 to S46, S49 and S50.
 
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
@@ -273,6 +283,8 @@ CI of commit dd5062e           1,847 s     the same steps, as reported by the CI
                                            cores, on a clean checkout on this
                                            machine with nothing beside it, 29 of 29
                                            steps passing (``make ci`` 1,432 s)
+CI of commit 067e4d7           1,072 s     the same steps with the top's bench list
+                                           of 12 runs, as reported by the CI service
 =============================  ==========  =============================================
 
 CI runs its steps side by side in four slots (``ci.mk``): since
