@@ -72,8 +72,12 @@ The engine caught 17 of its 20 control mutants in both revisions, where
 README gave 19 and 18 of 20 with the release bars on the same RTL, bench
 list and configuration; no record names the runs of those two figures.
 Record 013, section 2 gave 19 of 20 from a mutant check outside a release,
-in which the extra runs count. The report folders of S45 and S46 were lost
-with the machine, so the difference can't be traced. The survivors of this run are the same
+in which the extra runs count. The same check outside a release, run after
+this record's runs on the first revision's engine (``--only mutants``, 12
+cores, 253 s), also caught 29 of 30 and 17 of 20, with the same
+survivors, and reported the same shares for the design's own bench alone.
+The report folders of S45 and S46 were lost with the machine, so the
+difference can't be traced. The survivors of this run are the same
 in both revisions and all stand in plan section 11.1: 13 (the reset of the
 combiner's ``value_valid``), 92 (the reset of the estimator's
 ``shape_ready``), and 93 and 107 (the tag-valid conditions of the
