@@ -150,7 +150,8 @@ project checks                   7 pass, 1 pending       7 pass, 1 pending
   19 and 18 that README gave before with no change of the engine's inputs;
   it stays above the bar of 70%, and the cause of the difference is not
   known.
-* CI was not run on this machine for this commit; the CI service's run of
-  ``067e4d7`` passed in 1,072 s.
+* CI (``.ci/run``) ran on this machine on a clean checkout of ``7479e05``
+  with an empty HOME after this record's runs: 29 of 29 steps passed in
+  1,469 s. The CI service's run of ``067e4d7`` passed in 1,072 s.
 * The weaknesses of record 013, section 7 stand, but for the two commits
   of the whole runs, which this run replaces with one.

@@ -285,6 +285,9 @@ CI of commit dd5062e           1,847 s     the same steps, as reported by the CI
                                            steps passing (``make ci`` 1,432 s)
 CI of commit 067e4d7           1,072 s     the same steps with the top's bench list
                                            of 12 runs, as reported by the CI service
+``.ci/run`` of commit 7479e05  1,469 s     the same steps on a clean checkout on
+                                           this machine with an empty HOME and
+                                           nothing beside it, 29 of 29 steps passing
 =============================  ==========  =============================================
 
 CI runs its steps side by side in four slots (``ci.mk``): since
