@@ -127,7 +127,8 @@ Code    Name           Payload                                             Clus.
 ======  =============  ==================================================  =====  ======
 0x0     NOP            none                                                no     no
 0x1     CARRIER_FREQ   [31:0] carrier frequency                            yes    no
-0x2     CODE_RATE      [31:0] code rate                                    yes    no
+0x2     CODE_RATE      [31:0] code rate, at most 2^28                      yes    no
+                       (plan, section 4.4)
 0x3     CARRIER_PHASE  [31:0] carrier phase                                yes    no
 0x4     CODE_PHASE     [31:0] fraction, [37:32] window position,           yes    no
                        [43:38] segment position, 0 to 32

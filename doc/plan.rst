@@ -293,7 +293,8 @@ and the wiped-off sample is ``WI = I*COS[k] + Q*SIN[k]`` and
 
 Code. The code phase is the 38-bit value ``Phi = {window position, code
 phase fraction}`` in units of 2^-32 chip. With code rate ``r`` (32 bits
-unsigned, below 2^31), sample ``n`` has ``Phi_n = Phi + n*r mod 2^38``.
+unsigned, at most 2^28, one window half a block; a higher rate is not
+allowed), sample ``n`` has ``Phi_n = Phi + n*r mod 2^38``.
 Tap ``t`` has the offset ``o_t`` in 1/64 chip: +wide (tap 0), +narrow
 (tap 1), 0 (tap 2), -narrow (tap 3), -wide (tap 4) and -reflected (tap 5).
 Its phase is ``Phi_nt = Phi_n + o_t*2^26 mod 2^38``, its window position
