@@ -344,9 +344,11 @@ no write-back, no refill request and no record.
 
 Refill request. Let ``M`` be the largest of the current narrow, wide and
 reflected offsets. The trailing tap lies at ``Phi_n - M*2^26``. If bit 37 of
-that value differs between samples 0 and 511 of the slot, the trailing tap has
+that value differs between sample 0 and sample 512, the first sample of the
+channel's next slot, whose phase the write-back stores, the trailing tap has
 left the half it started in, and the refill unit requests that half. The
-request is made with the slot's write-back.
+request is made with the slot's write-back. Each half that the trailing tap
+leaves is thus requested exactly once.
 
 Outstanding requests. For each channel the refill unit counts the requests
 that no written fill or CHIPS command has answered yet (``O``, 0 to 3), and

@@ -302,7 +302,7 @@ package rc_model_pkg;
 
     // refill request from the trailing tap
     trail_first = code_phase - 38'(longint'(largest) * 64'd67108864);
-    trail_last  = code_phase + 38'd511 * 38'(code_rate) - 38'(longint'(largest) * 64'd67108864);
+    trail_last  = code_phase + 38'd512 * 38'(code_rate) - 38'(longint'(largest) * 64'd67108864);
     if (trail_first[37] != trail_last[37]) begin
       result.refill      = 1'b1;
       result.refill_half = trail_first[37];

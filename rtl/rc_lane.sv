@@ -248,6 +248,8 @@ module rc_lane
     .near_half       (near_half),
     .near_pilot      (near_pilot),
     .odd_step        (odd_step),
+    .window          (window),
+    .fraction_high   (code_fraction[31:26]),
     .select          (select),
     .negate          (negate),
     .underrun        (underrun),

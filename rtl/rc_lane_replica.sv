@@ -26,6 +26,8 @@ module rc_lane_replica
   input  logic [9:0]                    near_half,
   input  logic [9:0]                    near_pilot,
   input  logic                          odd_step,
+  input  logic [5:0]                    window,
+  input  logic [5:0]                    fraction_high,
 
   output logic [TAPS-1:0][1:0][3:0]     select,
   output logic [TAPS-1:0][1:0]          negate,
@@ -47,6 +49,8 @@ module rc_lane_replica
   logic [TAPS-1:0][1:0]       negate_next;
   logic [1:0][TAPS-1:0]       reads_pending;
   logic [2:0]                 trailing_tap;
+  logic [7:0]                 trailing_offset;
+  logic [11:0]                trailing_next;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -123,17 +127,24 @@ module rc_lane_replica
   end
 
   // --------------------------------------------------------------------------
-  // Trailing tap half at samples 0 and 511
+  // Trailing tap half at sample 0 and at the next slot's sample 0
   // --------------------------------------------------------------------------
+  // By the last sample's stage 2 the code NCO holds the written-back phase,
+  // so a crossing between sample 511 and the next slot counts in this slot.
   always_comb begin
     if ((reflected >= wide) && (reflected >= narrow)) begin
-      trailing_tap = 3'(TAP_REFLECTED);
+      trailing_tap    = 3'(TAP_REFLECTED);
+      trailing_offset = reflected;
     end else if (wide >= narrow) begin
-      trailing_tap = 3'(TAP_WIDE_LATE);
+      trailing_tap    = 3'(TAP_WIDE_LATE);
+      trailing_offset = wide;
     end else begin
-      trailing_tap = 3'(TAP_NARROW_LATE);
+      trailing_tap    = 3'(TAP_NARROW_LATE);
+      trailing_offset = narrow;
     end
   end
+
+  assign trailing_next = {window, fraction_high} - {4'd0, trailing_offset};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,7 +155,7 @@ module rc_lane_replica
         trailing_start <= half[0][trailing_tap];
       end
       if (valid && last) begin
-        trailing_end <= half[1][trailing_tap];
+        trailing_end <= trailing_next[11];
       end
     end
   end
