@@ -240,6 +240,10 @@ module rc_tb;
   fill_t          fill_held [$];
   longint         fill_lap [512][2];
 
+  // chip requests as taken at the pins, kept whole for direct checks
+  logic           port_request_half [512][$];
+  longint         port_request_time [512][$];
+
   // command driver
   logic [63:0]    command_queue [$];
   logic           cmd_ready_previous;
@@ -955,6 +959,8 @@ module rc_tb;
       if (verbose) $display("request channel %0d half %0d cycle %0d", chip_req_channel, chip_req_half, cycle);
       requests_seen[chip_req_channel].push_back(chip_req_half);
       requests_seen_time[chip_req_channel].push_back(cycle);
+      port_request_half[chip_req_channel].push_back(chip_req_half);
+      port_request_time[chip_req_channel].push_back(cycle);
       match_requests(int'(chip_req_channel));
       begin
         fill_t fill;
@@ -1891,6 +1897,105 @@ module rc_tb;
     while (fill_queue.size() > 0) @(posedge clk_core);
     repeat (200) @(posedge clk_core);
     window_check(RESET_CHANNEL, 0);
+  endtask
+
+  // The trailing tap of EDGE_CHANNEL starts block 0 at window position 23.475
+  // and reaches 32 between samples 511 and 512. Half A is therefore left in
+  // block 0's slot, which only the phase written back at its end shows. Half
+  // B is left near sample 384 of block 4, and the taps read half A again in
+  // block 5.
+  localparam int          EDGE_CHANNEL  = 37;
+  localparam int          EDGE_BLOCKS   = 6;
+  localparam int          EDGE_SPACING  = 170;
+  localparam longint      EDGE_SETTLE   = 1_000;
+  localparam logic [31:0] EDGE_RATE     = 32'h0444_4444;
+  localparam logic [31:0] EDGE_FRACTION = 32'hF999_9A22;
+  localparam logic [31:0] EDGE_CHIPS    = 32'hC8F4_69E2;
+
+  // block whose slot of the channel started last before the cycle
+  function automatic longint slot_block(int channel, longint when);
+    longint block;
+    block = -1;
+    while (block_start.exists(block + 1) && slot_start(block + 1, channel % 32) <= when) block++;
+    return block;
+  endfunction
+
+  function automatic string half_name(logic half);
+    return half ? "B" : "A";
+  endfunction
+
+  task automatic run_refill_slot_edge();
+    channel_config_t settings;
+    logic            expected_half [$];
+    longint          expected_block [$];
+    logic [31:0]     filled;
+    logic            half;
+    longint          when;
+    longint          block;
+    int              seen;
+    int              tag;
+    bit              answered;
+    ring_answer_t    answer;
+
+    settings = random_config(EDGE_CHANNEL, seed);
+    send_command(command(OP_CARRIER_FREQ, EDGE_CHANNEL, {16'd0, settings.carrier_freq}));
+    send_command(command(OP_CODE_RATE, EDGE_CHANNEL, {16'd0, EDGE_RATE}));
+    send_command(command(OP_CARRIER_PHASE, EDGE_CHANNEL, {16'd0, settings.carrier_phase}));
+    send_command(code_phase_command(EDGE_CHANNEL, EDGE_FRACTION, 6'd23, 6'd3));
+    send_command(chips_command(EDGE_CHANNEL, 1'b0, EDGE_CHIPS));
+    send_command(chips_command(EDGE_CHANNEL, 1'b1, chip_half(EDGE_CHANNEL, 32)));
+    send_command(taps_command(EDGE_CHANNEL, 8'd8, 8'd32, 8'd16));
+    send_command(weights_command(EDGE_CHANNEL, settings.rho, settings.beta));
+    send_command(loop_command(EDGE_CHANNEL, settings.shift, settings.iterations, settings.tau));
+    send_command(setup_command(EDGE_CHANNEL, 12'd1, 2'd0, 1'b1));
+    fill_lap[EDGE_CHANNEL][0] = 1;
+    fill_lap[EDGE_CHANNEL][1] = 1;
+    write_shape(4'b0001);
+    wait_commands();
+
+    feed_words(EDGE_BLOCKS * 64, EDGE_SPACING);
+    wait_until(slot_start(longint'(EDGE_BLOCKS) - 1, EDGE_CHANNEL % 32) + EDGE_SETTLE);
+
+    // requests at the pins
+    // They are checked here as well as against the model, so that the lane
+    // and the model cannot agree on a wrong rule.
+    expected_half  = '{1'b0, 1'b1};
+    expected_block = '{0, 4};
+    seen = port_request_half[EDGE_CHANNEL].size();
+    for (int i = 0; i < seen || i < expected_half.size(); i++) begin
+      if (i >= seen) begin
+        fail($sformatf("channel %0d refill request %0d (half %s, block %0d) never came",
+                       EDGE_CHANNEL, i + 1, half_name(expected_half[i]), expected_block[i]));
+        continue;
+      end
+      half  = port_request_half[EDGE_CHANNEL][i];
+      when  = port_request_time[EDGE_CHANNEL][i];
+      block = slot_block(EDGE_CHANNEL, when);
+      if (verbose) $display("channel %0d request half %s block %0d cycle %0d", EDGE_CHANNEL, half_name(half), block, when);
+      if (i >= expected_half.size()) begin
+        fail($sformatf("channel %0d refill request %0d for half %s in block %0d (cycle %0d) not expected",
+                       EDGE_CHANNEL, i + 1, half_name(half), block, when));
+      end else if (half !== expected_half[i] || block != expected_block[i]) begin
+        fail($sformatf("channel %0d refill request %0d for half %s in block %0d (cycle %0d), expected half %s in block %0d",
+                       EDGE_CHANNEL, i + 1, half_name(half), block, when,
+                       half_name(expected_half[i]), expected_block[i]));
+      end
+    end
+
+    // half A after block 5, refilled with chips 64 to 95
+    filled = chip_half(EDGE_CHANNEL, 64);
+    ring_start(1'b0, bank_address(EDGE_CHANNEL, 3, 0), 32'h0, tag);
+    ring_wait(tag, 400, answer, answered);
+    if (!answered || answer.header[25] !== 1'b0) begin
+      fail($sformatf("channel %0d chip bank half A not read after block %0d", EDGE_CHANNEL, EDGE_BLOCKS - 1));
+    end else if (answer.data === EDGE_CHIPS) begin
+      fail($sformatf("channel %0d chip bank half A after block %0d still holds the commanded chips %h, expected the fill %h",
+                     EDGE_CHANNEL, EDGE_BLOCKS - 1, answer.data, filled));
+    end else if (answer.data !== filled) begin
+      fail($sformatf("channel %0d chip bank half A after block %0d reads %h, expected the fill %h",
+                     EDGE_CHANNEL, EDGE_BLOCKS - 1, answer.data, filled));
+    end
+    drain();
   endtask
 
   task automatic run_integrations();
@@ -3127,6 +3232,7 @@ module rc_tb;
       "registers":        run_registers();
       "overruns":         run_overruns();
       "t5":               run_t5();
+      "refill_slot_edge": run_refill_slot_edge();
       "request_hold":     run_request_hold();
       "overrun_recovery": run_overrun_recovery();
       "ring_reset_write": run_ring_reset_write();
