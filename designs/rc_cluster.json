@@ -84,7 +84,8 @@
       "+test=refill",
       "+test=integrations",
       "+test=commands",
-      "+test=registers"
+      "+test=registers",
+      "+test=refill_slot_edge"
     ]
   },
   "spec": "doc/plan.rst",

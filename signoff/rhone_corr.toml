@@ -266,13 +266,14 @@ reason = "the request's address, write data and tag, and the acknowledge's read 
 # -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
-# Late chip fills, a run that the design's own list leaves out, built from the
-# files of the design's bench. The runs of the repairs after release 1.0 stand
-# in the design's list, since the release bars count only that list's runs
-# for the mutant check.
+# Late chip fills and a window half left between two slots, runs that the
+# design's own list of twelve leaves out, built from the files of the
+# design's bench. The runs of the repairs after release 1.0 stand in the
+# design's list, since the release bars count only that list's runs for the
+# mutant check.
 [[extra_bench]]
 top      = "rc_tb"
-plusargs = ["+test=t5"]
+plusargs = ["+test=t5", "+test=refill_slot_edge"]
 files    = [
     "model/rc_model_pkg.sv",
     "tb/rc_tb_pkg.sv",
