@@ -61,15 +61,6 @@ set clock_skew      30
 set setup_margin    10
 set hold_margin     5
 
-# Routed ECO of the second revision: the sign-off timer puts cmd_data[29]
-# 0.45 ps short at its capture register, where this flow's timer gives
-# +6.0 ps, because its extraction loads the port buffer's 21 fF wire more. The
-# buffer takes the SLVT cell of the same footprint (+37.8 ps here, hold
-# +24.0 ps at the fast corner).
-if {$revision == 2} {
-    set routed_swaps {rebuffer7843 BUFx4_ASAP7_75t_SL}
-}
-
 # -----------------------------------------------------------------------------
 # Placement and routing
 # -----------------------------------------------------------------------------

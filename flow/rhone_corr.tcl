@@ -66,45 +66,82 @@ set hold_margin     10
 # extracted wires therefore aims 20 ps above it.
 set routed_setup_margin 20
 
-# Routed ECO of the first revision: flat timing of the whole hierarchy
-# gives the top's input ports 27 ps less than the top alone, since the port
-# budget counts from the mean clock arrival of every register, the
-# partitions' included, and found setup 6.1 ps short at chip_fill_data[24]
-# and cmd_data[43]. The last one or two hold buffers of each input path with
-# less than 36 ps of setup in the top take the LVT cell of the same
-# footprint (43 cells, found with the router's timer on the top alone): each
-# such path then keeps at least 36 ps of setup and 26 ps of hold there.
-if {$revision == 1} {
-    set routed_swaps {
-        hold11986 BUFx2_ASAP7_75t_L  hold13635 BUFx2_ASAP7_75t_L  hold13577 BUFx2_ASAP7_75t_L
-        hold6658 BUFx4_ASAP7_75t_L  hold11994 BUFx2_ASAP7_75t_L  hold13636 BUFx2_ASAP7_75t_L
-        hold13574 BUFx2_ASAP7_75t_L  hold6653 BUFx4_ASAP7_75t_L  hold13576 BUFx2_ASAP7_75t_L
-        hold6678 BUFx4_ASAP7_75t_L  hold11977 BUFx2_ASAP7_75t_L  hold13633 BUFx2_ASAP7_75t_L
-        hold11983 BUFx2_ASAP7_75t_L  hold13634 BUFx2_ASAP7_75t_L  hold13575 BUFx2_ASAP7_75t_L
-        hold6673 BUFx4_ASAP7_75t_L  hold6643 BUFx4_ASAP7_75t_L  hold13573 BUFx2_ASAP7_75t_L
-        hold11996 BUFx2_ASAP7_75t_L  hold13637 BUFx2_ASAP7_75t_L  hold6638 BUFx4_ASAP7_75t_L
-        hold13572 BUFx2_ASAP7_75t_L  hold6647 BUFx4_ASAP7_75t_L  hold6648 BUFx4_ASAP7_75t_L
-        hold6629 BUFx2_ASAP7_75t_L  hold13570 BUFx2_ASAP7_75t_L  hold6633 BUFx2_ASAP7_75t_L
-        hold13571 BUFx2_ASAP7_75t_L  hold13591 BUFx4_ASAP7_75t_L  hold13347 BUFx2_ASAP7_75t_L
-        hold12956 BUFx4_ASAP7_75t_L  hold13118 BUFx2_ASAP7_75t_L  hold11992 BUFx4_ASAP7_75t_L
-        hold12008 BUFx4_ASAP7_75t_L  hold13672 BUFx2_ASAP7_75t_L  hold11974 BUFx2_ASAP7_75t_L
-        hold13673 BUFx2_ASAP7_75t_L  hold13663 BUFx2_ASAP7_75t_L  hold13668 BUFx2_ASAP7_75t_L
-        hold13664 BUFx2_ASAP7_75t_L  hold12012 BUFx4_ASAP7_75t_L  hold13669 BUFx2_ASAP7_75t_L
-        hold13666 BUFx2_ASAP7_75t_L
-    }
-}
-
 # Routed ECO of the second revision: flat timing of the whole hierarchy
-# finds hold 2.1 ps short at meas_data[16], and 1.3, 0.9 and 0.2 ps at bits
-# 39, 6 and 43, whose last cells launch early against the partitions' clock.
-# Each takes the RVT cell of the same footprint (the top's own hold rises
-# 2.5 to 6.1 ps and setup keeps more than 114 ps).
+# gives the top's input ports about 41 ps less than the top alone, since the
+# port budget counts from the mean clock arrival of every register, the
+# partitions' included, and found setup short at 89 command, chip fill and
+# sample inputs, by up to 22.7 ps at cmd_data[51]. The RVT buffers of
+# each input path with less than 4 ps of flat setup take the LVT cell of the
+# same footprint, the last first, until the path has 4 ps (194 cells, found
+# with the flat timer). The top alone then keeps at least 23.6 ps of hold and
+# 45 ps of setup on those paths.
 if {$revision == 2} {
     set routed_swaps {
-        _11820_ INVx1_ASAP7_75t_R
-        _11843_ INVx2_ASAP7_75t_R
-        _11810_ INVx2_ASAP7_75t_R
-        _11847_ INVx2_ASAP7_75t_R
+        hold6887 BUFx2_ASAP7_75t_L  hold6886 BUFx2_ASAP7_75t_L  hold6885 BUFx2_ASAP7_75t_L
+        hold6884 BUFx2_ASAP7_75t_L  hold11761 BUFx4_ASAP7_75t_L  hold6682 BUFx4_ASAP7_75t_L
+        hold6681 BUFx2_ASAP7_75t_L  hold11766 BUFx4_ASAP7_75t_L  hold6726 BUFx4_ASAP7_75t_L
+        hold6725 BUFx2_ASAP7_75t_L  hold11771 BUFx4_ASAP7_75t_L  hold6936 BUFx4_ASAP7_75t_L
+        hold6935 BUFx2_ASAP7_75t_L  hold11757 BUFx4_ASAP7_75t_L  hold6690 BUFx4_ASAP7_75t_L
+        hold6689 BUFx2_ASAP7_75t_L  hold6742 BUFx4_ASAP7_75t_L  hold6741 BUFx4_ASAP7_75t_L
+        hold6740 BUFx2_ASAP7_75t_L  hold11750 BUFx4_ASAP7_75t_L  hold6686 BUFx4_ASAP7_75t_L
+        hold6685 BUFx2_ASAP7_75t_L  hold11762 BUFx4_ASAP7_75t_L  hold6751 BUFx4_ASAP7_75t_L
+        hold6750 BUFx4_ASAP7_75t_L  hold11759 BUFx4_ASAP7_75t_L  hold6754 BUFx4_ASAP7_75t_L
+        hold6753 BUFx4_ASAP7_75t_L  hold12850 BUFx2_ASAP7_75t_L  hold6774 BUFx4_ASAP7_75t_L
+        hold6773 BUFx4_ASAP7_75t_L  hold12851 BUFx2_ASAP7_75t_L  hold6771 BUFx4_ASAP7_75t_L
+        hold6770 BUFx4_ASAP7_75t_L  hold11745 BUFx4_ASAP7_75t_L  hold6706 BUFx4_ASAP7_75t_L
+        hold6705 BUFx2_ASAP7_75t_L  hold12849 BUFx2_ASAP7_75t_L  hold11739 BUFx2_ASAP7_75t_L
+        hold6786 BUFx4_ASAP7_75t_L  hold6882 BUFx2_ASAP7_75t_L  hold6881 BUFx2_ASAP7_75t_L
+        hold6880 BUFx2_ASAP7_75t_L  hold6879 BUFx2_ASAP7_75t_L  hold12867 BUFx2_ASAP7_75t_L
+        hold12094 BUFx2_ASAP7_75t_L  hold6390 BUFx4_ASAP7_75t_L  hold6490 BUFx4_ASAP7_75t_L
+        hold6489 BUFx4_ASAP7_75t_L  hold6488 BUFx4_ASAP7_75t_L  hold6522 BUFx4_ASAP7_75t_L
+        hold6521 BUFx4_ASAP7_75t_L  hold6520 BUFx4_ASAP7_75t_L  hold6902 BUFx2_ASAP7_75t_L
+        hold6901 BUFx2_ASAP7_75t_L  hold6900 BUFx2_ASAP7_75t_L  hold6899 BUFx2_ASAP7_75t_L
+        hold12866 BUFx2_ASAP7_75t_L  hold12099 BUFx2_ASAP7_75t_L  hold6435 BUFx4_ASAP7_75t_L
+        hold6322 BUFx2_ASAP7_75t_L  hold6321 BUFx2_ASAP7_75t_L  hold6320 BUFx2_ASAP7_75t_L
+        hold6316 BUFx2_ASAP7_75t_L  hold6315 BUFx2_ASAP7_75t_L  hold6314 BUFx2_ASAP7_75t_L
+        hold11736 BUFx2_ASAP7_75t_L  hold6877 BUFx2_ASAP7_75t_L  hold6876 BUFx2_ASAP7_75t_L
+        hold12712 BUFx2_ASAP7_75t_L  hold12111 BUFx2_ASAP7_75t_L  hold6518 BUFx2_ASAP7_75t_L
+        hold12692 BUFx2_ASAP7_75t_L  hold12089 BUFx2_ASAP7_75t_L  hold6792 BUFx2_ASAP7_75t_L
+        hold12707 BUFx2_ASAP7_75t_L  hold12109 BUFx2_ASAP7_75t_L  hold6498 BUFx2_ASAP7_75t_L
+        hold12699 BUFx2_ASAP7_75t_L  hold12095 BUFx2_ASAP7_75t_L  hold6474 BUFx2_ASAP7_75t_L
+        hold11752 BUFx4_ASAP7_75t_L  hold6780 BUFx2_ASAP7_75t_L  hold6907 BUFx4_ASAP7_75t_L
+        hold6906 BUFx2_ASAP7_75t_L  hold12103 BUFx2_ASAP7_75t_L  hold6765 BUFx4_ASAP7_75t_L
+        hold12148 BUFx4_ASAP7_75t_L  hold6380 BUFx4_ASAP7_75t_L  hold11768 BUFx2_ASAP7_75t_L
+        hold6730 BUFx4_ASAP7_75t_L  hold11760 BUFx2_ASAP7_75t_L  hold6698 BUFx4_ASAP7_75t_L
+        hold11753 BUFx2_ASAP7_75t_L  hold6670 BUFx4_ASAP7_75t_L  hold6758 BUFx4_ASAP7_75t_L
+        hold6757 BUFx4_ASAP7_75t_L  hold11756 BUFx2_ASAP7_75t_L  hold6694 BUFx4_ASAP7_75t_L
+        hold6440 BUFx4_ASAP7_75t_L  hold6439 BUFx2_ASAP7_75t_L  hold12144 BUFx4_ASAP7_75t_L
+        hold6362 BUFx4_ASAP7_75t_L  hold11763 BUFx2_ASAP7_75t_L  hold6714 BUFx4_ASAP7_75t_L
+        hold12154 BUFx4_ASAP7_75t_L  hold6342 BUFx4_ASAP7_75t_L  hold11749 BUFx2_ASAP7_75t_L
+        hold6666 BUFx4_ASAP7_75t_L  hold12153 BUFx4_ASAP7_75t_L  hold6334 BUFx4_ASAP7_75t_L
+        hold12155 BUFx4_ASAP7_75t_L  hold6326 BUFx4_ASAP7_75t_L  hold11767 BUFx2_ASAP7_75t_L
+        hold6722 BUFx4_ASAP7_75t_L  hold11758 BUFx2_ASAP7_75t_L  hold6678 BUFx4_ASAP7_75t_L
+        hold12152 BUFx4_ASAP7_75t_L  hold6338 BUFx4_ASAP7_75t_L  hold11740 BUFx2_ASAP7_75t_L
+        hold6734 BUFx4_ASAP7_75t_L  hold11764 BUFx2_ASAP7_75t_L  hold6702 BUFx4_ASAP7_75t_L
+        hold11754 BUFx2_ASAP7_75t_L  hold6718 BUFx4_ASAP7_75t_L  hold6460 BUFx4_ASAP7_75t_L
+        hold6459 BUFx2_ASAP7_75t_L  hold11743 BUFx2_ASAP7_75t_L  hold6674 BUFx4_ASAP7_75t_L
+        hold12671 BUFx2_ASAP7_75t_L  hold6470 BUFx4_ASAP7_75t_L  hold12139 BUFx4_ASAP7_75t_L
+        hold6544 BUFx4_ASAP7_75t_L  hold6912 BUFx4_ASAP7_75t_L  hold6911 BUFx2_ASAP7_75t_L
+        hold12668 BUFx2_ASAP7_75t_L  hold6385 BUFx4_ASAP7_75t_L  load_slew12759 BUFx3_ASAP7_75t_L
+        hold11769 BUFx2_ASAP7_75t_L  hold6745 BUFx4_ASAP7_75t_L  hold6927 BUFx4_ASAP7_75t_L
+        hold6926 BUFx2_ASAP7_75t_L  load_slew11456 BUFx2_ASAP7_75t_L  hold6738 BUFx4_ASAP7_75t_L
+        hold12142 BUFx4_ASAP7_75t_L  hold6405 BUFx4_ASAP7_75t_L  hold11755 BUFx2_ASAP7_75t_L
+        hold6748 BUFx4_ASAP7_75t_L  hold12663 BUFx2_ASAP7_75t_L  hold6395 BUFx4_ASAP7_75t_L
+        hold6897 BUFx2_ASAP7_75t_L  hold6896 BUFx2_ASAP7_75t_L  hold12135 BUFx4_ASAP7_75t_L
+        hold12141 BUFx4_ASAP7_75t_L  hold6892 BUFx2_ASAP7_75t_L  hold6891 BUFx2_ASAP7_75t_L
+        hold6376 BUFx4_ASAP7_75t_L  hold12098 BUFx4_ASAP7_75t_L  hold12097 BUFx4_ASAP7_75t_L
+        hold12116 BUFx4_ASAP7_75t_L  hold12137 BUFx4_ASAP7_75t_L  hold6917 BUFx4_ASAP7_75t_L
+        hold6932 BUFx2_ASAP7_75t_L  hold6922 BUFx4_ASAP7_75t_L  hold12124 BUFx4_ASAP7_75t_L
+        hold11777 BUFx2_ASAP7_75t_L  hold6565 BUFx2_ASAP7_75t_L  hold12132 BUFx4_ASAP7_75t_L
+        hold12129 BUFx4_ASAP7_75t_L  hold12136 BUFx4_ASAP7_75t_L  hold11746 BUFx2_ASAP7_75t_L
+        hold12163 BUFx2_ASAP7_75t_L  hold12127 BUFx4_ASAP7_75t_L  hold12120 BUFx4_ASAP7_75t_L
+        hold11751 BUFx2_ASAP7_75t_L  hold12125 BUFx4_ASAP7_75t_L  hold12119 BUFx4_ASAP7_75t_L
+        hold11741 BUFx2_ASAP7_75t_L  hold6539 BUFx2_ASAP7_75t_L  hold12160 BUFx2_ASAP7_75t_L
+        hold6662 BUFx2_ASAP7_75t_L  hold6642 BUFx2_ASAP7_75t_L  hold12083 BUFx2_ASAP7_75t_L
+        hold12121 BUFx4_ASAP7_75t_L  hold12123 BUFx4_ASAP7_75t_L  hold12162 BUFx2_ASAP7_75t_L
+        hold12157 BUFx2_ASAP7_75t_L  hold12159 BUFx2_ASAP7_75t_L  hold12158 BUFx2_ASAP7_75t_L
+        hold12130 BUFx4_ASAP7_75t_L  hold12133 BUFx4_ASAP7_75t_L  hold6652 BUFx2_ASAP7_75t_L
+        hold6657 BUFx2_ASAP7_75t_L  hold6868 BUFx2_ASAP7_75t_L
     }
 }
 
