@@ -9,6 +9,7 @@ TCLSH        := tclsh
 
 SCAN_CHECKS := $(foreach rev,$(CHECK_REVS),$(foreach level,$(CHECK_LEVELS),check-scan-$(level)-r$(rev)))
 
+.PHONY: flat-swaps
 .PHONY: checks check-reset-x check-scan $(SCAN_CHECKS) check-slvt check-channels \
 	check-pins check-estimator-loop check-flat check-clock-tree
 .PHONY: checks-bad check-reset-x-bad check-scan-bad check-slvt-bad check-channels-bad \
@@ -108,6 +109,19 @@ check-flat:
 			TIMER="$(TIMER)" $(TCLSH) checks/flat_timing.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Threshold swaps that bring every flat func path of revision REV to
+# SWAP_TARGET ps of setup, for the top's routed_swaps list. The list is
+# found on a top laid out without it.
+SWAP_TARGET ?= 4
+
+flat-swaps:
+	@mkdir -p $(CHECKS_OUT)
+	env REV=$(REV) CHECK_OUT=$(CHECKS_OUT)/swaps_r$(REV) FLAT_MACROS="$(FLAT_MACROS)" \
+		FLAT_MODE=func FLAT_CORNER=slow FLAT_CHECK=setup \
+		FLAT_RESULT=$(CHECKS_OUT)/swaps_r$(REV).result FLAT_REPORT=$(CHECKS_OUT)/swaps_r$(REV).rpt \
+		SWAP_TARGET=$(SWAP_TARGET) SWAP_OUT=$(CHECKS_OUT)/swaps_r$(REV).txt \
+		$(TIMER) flow/flat_swaps.tcl > $(CHECKS_OUT)/swaps_r$(REV).log 2>&1
 
 # -----------------------------------------------------------------------------
 # Clock trees of every level at the typical corner
