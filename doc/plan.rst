@@ -70,6 +70,15 @@ on the quarter and the half. No port changes. Synthesis gives the cluster
 51,967 cells with 12,726 flip-flops and the engine 29,384 cells with 7,247
 flip-flops (commits ``78b2d69``, ``2f811e1``, ``6cf298b`` and ``01bc3f9``).
 
+A second change followed for a fault that the bench run ``refill_slot_edge``
+showed (section 11.1). The lane compared the trailing tap's half at samples
+0 and 511, so a half that the tap left between sample 511 and the first
+sample of the channel's next slot was never requested. The lane read its
+stale chips without a flag, and a refill source that answers in order fell
+one request behind. The lane now takes the second half from the phase that
+the write-back stores (section 4.4). No port changes. Synthesis gives the
+cluster 52,591 cells with 12,726 flip-flops (commit ``e7a411a``).
+
 2. Clocks, resets and modes
 ===========================
 
@@ -1250,7 +1259,7 @@ reset, all before their fills arrive. Every late fill must be dropped, so each
 window holds the chips last commanded, in the design and in the model, and the
 new satellite's next record matches the model.
 
-Four runs hold the faults repaired after release 1.0. ``request_hold`` holds
+Five runs hold the faults repaired after release 1.0. ``request_hold`` holds
 ``chip_req_ready`` low for three blocks while 155 channels over the four
 clusters request a half in every block, and checks that every request comes
 out once and in order and that the windows end with the last fill of each
@@ -1265,12 +1274,18 @@ to 162 cycles after the header, and reads each word back: an error answer
 must leave the old value and a done answer the new one. ``setup_collision``
 meets 96 ring accesses of the estimator state and the shape table with a
 SETUP of another channel, and 12 with LOOP or WEIGHTS, and checks every
-record against the model. The cluster's configuration runs ``t5``,
-``overruns``, ``request_hold`` and ``overrun_recovery``, the engine's
-``ring_reset_write`` and ``setup_collision``, and the top's ``t5``, as
-extra runs of the same testbench. The top's own list holds
-``ring_reset_write``, ``setup_collision`` and ``request_hold``, since a
-release counts only that list for the mutant check.
+record against the model. ``refill_slot_edge`` gives channel 37 the L1/E1
+code rate (0x0444_4444) and a trailing tap that leaves half A between
+samples 511 and 512 of block 0, and checks at the pins that its only
+requests are half A with block 0's write-back and half B in block 4, and
+that half A then reads the fill and not the chips last commanded. The
+cluster's own list holds ``refill_slot_edge``, and its configuration runs
+``t5``, ``overruns``, ``request_hold`` and ``overrun_recovery`` as extra
+runs of the same testbench; the engine's runs ``ring_reset_write`` and
+``setup_collision``, and the top's ``t5`` and ``refill_slot_edge``. The
+top's own list holds ``ring_reset_write``, ``setup_collision`` and
+``request_hold``, since a release counts only that list for the mutant
+check, and the sign-off command takes at most twelve runs there.
 
 Some runs also hold cases that the mutant check showed to be untested. The
 refill run feeds its words in pairs on consecutive cycles, so that each
