@@ -57,7 +57,7 @@ rc_engine-r2,timed_endpoints,31100
 rc_engine-r2,wire_length_um,270957
 rhone_corr-r1,bench_channel_samples_per_kcycle,21333
 rhone_corr-r1,bench_forward_latency_cycles,5
-rhone_corr-r1,cell_area_um2,2888.5
+rhone_corr-r1,cell_area_um2,2866.44
 rhone_corr-r1,core_area_um2,173551
 rhone_corr-r1,die_area_um2,173953
 rhone_corr-r1,excepted_endpoints,328
@@ -69,10 +69,10 @@ rhone_corr-r1,power_mw,358.69
 rhone_corr-r1,setup_slack_ns,0.031215
 rhone_corr-r1,synth_cells,10901
 rhone_corr-r1,timed_endpoints,17224
-rhone_corr-r1,wire_length_um,397641
+rhone_corr-r1,wire_length_um,403677
 rhone_corr-r2,bench_channel_samples_per_kcycle,21333
 rhone_corr-r2,bench_forward_latency_cycles,5
-rhone_corr-r2,cell_area_um2,2817.38
+rhone_corr-r2,cell_area_um2,2803.69
 rhone_corr-r2,core_area_um2,163094
 rhone_corr-r2,die_area_um2,163496
 rhone_corr-r2,excepted_endpoints,328
@@ -84,4 +84,4 @@ rhone_corr-r2,power_mw,357.95
 rhone_corr-r2,setup_slack_ns,0.019446
 rhone_corr-r2,synth_cells,10901
 rhone_corr-r2,timed_endpoints,17224
-rhone_corr-r2,wire_length_um,399521
+rhone_corr-r2,wire_length_um,400343
