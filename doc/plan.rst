@@ -1384,13 +1384,14 @@ record or the check that gave them.
 Check                       Result
 ==========================  ===================================================
 testbench, Verilator        passes at every level in the sign-off tool's
-                            build, with the late-fill run ``t5``; workload
-                            figures 21,333 and 5 (run record 012)
+                            build, with the late-fill run ``t5`` and
+                            ``refill_slot_edge``; workload figures 21,333
+                            and 5 (run record 015)
 coverage                    100% of lines at every level
 mutants                     at or above the limit at every level (run
-                            record 012 and section 11.1)
+                            record 015 and section 11.1)
 equivalence                 sign-off's check passes on the routed netlist of
-                            every level of both revisions (run record 012)
+                            every level of both revisions (run record 015)
 four-state reset            passes
 scan shift                  passes on every chain of every level and
                             revision, on the routed netlists
@@ -1398,13 +1399,13 @@ SLVT share                  within 35% at every level
 channel widths, kept pins   pass in both revisions
 estimator loop              passes
 flat timing                 passes in both revisions and modes (func
-                            setup +9.4 and +1.8 ps, hold +6.2 and +2.7
-                            ps), with a top tree cell at least every 60 um
-                            (run record 012)
+                            setup +11.0 and +4.0 ps, hold +5.7 and +5.6
+                            ps), with the second revision's threshold
+                            swaps (run record 015)
 clock trees                 miss the targets of section 8 in both revisions;
                             partition skew and SRAM pin slew meet them
-                            (run records 010 to 012)
+                            (run records 010 to 012 and 015)
 whole sign-off runs         SIGNOFF PASS with the release bars at every
-                            level of both revisions, from one ``make
-                            signoff`` (run record 012)
+                            level of both revisions, run level by level
+                            (run record 015)
 ==========================  ===================================================

@@ -153,6 +153,32 @@ S53   rc_cluster   2     sign-off     +3.9 ps    0          +7.2 ps    n/a      
 S54   rc_engine    2     sign-off     +21.5 ps   0          +6.3 ps    n/a       0      5,279       014
 S55   rhone_corr   1     sign-off     +22.8 ps   0          +9.2 ps    n/a       0      2,889       014
 S56   rhone_corr   2     sign-off     +19.5 ps   0          +10.2 ps   n/a       0      2,817       014
+F43   rc_cluster   1     final        +4.6 ps    0          +8.1 ps    3,037     0      9,686       015
+F44   rc_cluster   2     final        +13.7 ps   0          +6.8 ps    383       0      9,652       015
+F45   rc_engine    1     final        +11.4 ps   0          +5.8 ps    4         0      5,391       015
+F46   rc_engine    2     final        +12.0 ps   0          +7.0 ps    12        0      5,371       015
+F47   rhone_corr   1     final        +21.6 ps   0          +6.8 ps    10        0      3,181       015
+F48   rhone_corr   2     final        +20.9 ps   0          +9.8 ps    8         0      n/a         015
+K6    rc_cluster   1     slack        +9.9 ps    0          +7.9 ps    n/a       n/a    n/a         015
+K7    rc_cluster   2     slack        +9.3 ps    0          +6.6 ps    n/a       n/a    n/a         015
+K8    rc_engine    1     slack        +13.1 ps   0          +5.7 ps    n/a       n/a    n/a         015
+K9    rc_engine    2     slack        +21.5 ps   0          +6.3 ps    n/a       n/a    n/a         015
+K10   rhone_corr   1     slack        +31.2 ps   0          +4.9 ps    n/a       n/a    n/a         015
+K11   rhone_corr   2     slack        +18.0 ps   0          +9.4 ps    n/a       n/a    n/a         015
+F49   rhone_corr   2     final        +23.2 ps   0          +9.8 ps    8         0      3,100       015
+K12   rhone_corr   2     slack        +19.4 ps   0          +9.4 ps    n/a       n/a    n/a         015
+R26   rc_cluster   1     record       n/a        n/a        n/a        n/a       n/a    9,576       015
+R27   rc_cluster   2     record       n/a        n/a        n/a        n/a       n/a    9,548       015
+S57   rc_engine    1     sign-off     +13.1 ps   0          +5.7 ps    n/a       0      5,293       015
+S58   rc_engine    2     sign-off     +21.5 ps   0          +6.3 ps    n/a       0      5,279       015
+R28   rhone_corr   1     record       n/a        n/a        n/a        n/a       n/a    2,866       015
+R29   rhone_corr   2     record       n/a        n/a        n/a        n/a       n/a    2,804       015
+S59   rc_cluster   1     sign-off     +9.9 ps    0          +7.9 ps    n/a       0      9,576       015
+S60   rc_cluster   2     sign-off     +9.3 ps    0          +6.6 ps    n/a       0      9,548       015
+S61   rc_cluster   1     sign-off     +9.9 ps    0          +7.9 ps    n/a       0      9,576       015
+S62   rc_engine    1     sign-off     +13.1 ps   0          +5.7 ps    n/a       0      5,293       015
+S63   rhone_corr   2     sign-off     +19.4 ps   0          +9.4 ps    n/a       0      2,804       015
+S64   rhone_corr   1     sign-off     +31.2 ps   0          +4.9 ps    n/a       0      2,866       015
 ====  ===========  ====  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Placement runs time the design with an ideal clock and before hold repair,
@@ -239,6 +265,20 @@ S51 to S56 are the whole runs of ``make signoff RELEASE=1`` in one piece
 on a clean checkout of ``37f40c7`` (record 014), each SIGNOFF PASS with the
 release bars and the ``lock`` check; the layouts equal those of record 013,
 and the figures those of S43 to S46, S49 and S50.
+
+F43 to F47 are the layouts of the RTL with the refill request at the slot
+edge (record 015), built in the work tree at 4 threads; F48 is the second
+revision's top before its routed swaps, whose row gives the figures of the
+repair on extracted wires, since its final report was written over by F49,
+the same top with the swaps. K6 to K12 are the sign-off command's slack and
+electrical checks alone, each with ``--record``. R26 to R29 wrote the
+size, area, wire, exception and constraint figures, and power in the
+clusters only. S57 to S64 are the whole runs with the release bars and the
+``lock`` check. S57 and S59 passed, but a second ``make`` call for the
+tops started the partitions' runs again as its prerequisites before it was
+stopped, which emptied their folders; S61 and S62 are the same runs made
+again, and S63 and S64 are the tops, whose ``levels`` check reads the
+partitions' verdicts.
 
 ``signoff.csv`` holds the main figures of each level and revision under the
 names ``LEVEL-rREV``, written by the sign-off command's ``--record`` option
