@@ -227,8 +227,9 @@ and its 196 north pins in the same order on the moved edge).
   not by one ``make signoff RELEASE=1`` on a clean checkout.
 * The tops' power figure was not recorded again before S63 and S64; their
   ``record`` checks compared it with the figures of record 014.
-* CI's script was not run on this machine after these changes, since the
-  tops' runs held its cores.
+* CI's script (``.ci/run``) ran on a clean checkout of ``95b2a0e`` with an
+  empty HOME after the whole runs: 29 of 29 steps passed in 1,629 s
+  (``make ci`` 1,610 s).
 * The threshold swaps of the second revision's top are found on flat
   timing of the func mode at the slow corner with a target of 4 ps, which
   is the flat setup margin left; the top alone keeps at least 23.6 ps of

@@ -328,6 +328,11 @@ CI of commit 067e4d7           1,072 s     the same steps with the top's bench l
 ``.ci/run`` of commit 7479e05  1,469 s     the same steps on a clean checkout on
                                            this machine with an empty HOME and
                                            nothing beside it, 29 of 29 steps passing
+``.ci/run`` of commit 95b2a0e  1,629 s     the same steps with the cluster's bench
+                                           list of 9 runs, on a clean checkout on
+                                           this machine with an empty HOME and
+                                           nothing beside it, 29 of 29 steps passing
+                                           (``make ci`` 1,610 s)
 =============================  ==========  =============================================
 
 CI runs its steps side by side in four slots (``ci.mk``): since
