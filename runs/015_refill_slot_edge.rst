@@ -94,7 +94,7 @@ flat timing session and moves the top's RVT buffers of each func path with
 less than 4 ps of setup, the last first, to the LVT cell of the same
 footprint until the path reaches 4 ps; it skips the port buffers, which
 are kept as placed. A first list that held port buffers stopped the final
-stage (``ODB-0368``, a dont-touch instance). The list kept has 194 swaps on
+stage, since a port buffer is a dont-touch instance. The list kept has 194 swaps on
 105 paths, in the second revision's settings (``c3387e4``), found by a
 working copy of the same procedure on the top without swaps. A probe with
 the sign-off timer on the top alone, on the database and parasitics of K12
